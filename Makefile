@@ -1,0 +1,11 @@
+# ======================================================================
+# Makefile    Build, test and sign-off entry points of Ischitella-LL
+# ======================================================================
+
+SHELL := /bin/bash
+export ROOT := $(CURDIR)
+
+.PHONY: all
+all: check
+
+include $(sort $(wildcard mk/*.mk))
