@@ -216,7 +216,7 @@ on them is an estimate.
 
 ``queue_ram`` returns, one cycle after a read, the data of the entry as it was
 before any write in the same cycle. The design never reads and writes one
-entry in one cycle (section 6).
+entry in one cycle (Ischitella-LL Link-Layer Cluster: Interface, section 8).
 
 The replay address is {sequence[4:0], beat[3:0]}. Beats 0 to 14 hold the
 payload slots. Beat 15 holds the kept trailer fields: slot map in bits 59:0
@@ -479,26 +479,26 @@ passes no frame.
 6.4 Register map
 ----------------
 
-=======  =================  ====  ======  ====================================
-Address  Name               Type  Reset   Contents
-=======  =================  ====  ======  ====================================
-0x00     ``CONTROL``        rw    0       bit 0 switch-side loopback
-0x01     ``REPLAY_TIMEOUT`` rw    1024    bits 15:0 cycles
-0x02     ``LINK_STATUS``    ro    -       bit 0 link up, bit 1 init_rx, bit 2
-                                          replay in progress, bits 13:8 flits
-                                          in the window, bits 23:16 next
-                                          sequence number
-0x03     ``RX_STATUS``      ro    -       bits 7:0 expected number, bit 8 NAK
-                                          outstanding, bits 23:16 pool slots
-                                          in use
-0x04     ``TX_FLITS``       rw    0       new data flits sent
-0x05     ``TX_REPLAYED``    rw    0       flits replayed
-0x06     ``RX_FLITS``       rw    0       data flits accepted
-0x07     ``RX_ERRORS``      rw    0       flits with bad CRC or kind
-0x08     ``NAKS_SENT``      rw    0       trailers sent with a NAK
-0x09     ``RESTARTS``       rw    0       link restarts
-0x0A     ``SCRATCH``        rw    0       32 bits with no function
-=======  =================  ====  ======  ====================================
+=======  ==================  ====  ======  ===================================
+Address  Name                Type  Reset   Contents
+=======  ==================  ====  ======  ===================================
+0x00     ``CONTROL``         rw    0       bit 0 switch-side loopback
+0x01     ``REPLAY_TIMEOUT``  rw    1024    bits 15:0 cycles
+0x02     ``LINK_STATUS``     ro    -       bit 0 link up, bit 1 init_rx, bit 2
+                                           replay in progress, bits 13:8
+                                           flits in the window, bits 23:16
+                                           next sequence number
+0x03     ``RX_STATUS``       ro    -       bits 7:0 expected number, bit 8 NAK
+                                           outstanding, bits 23:16 pool slots
+                                           in use
+0x04     ``TX_FLITS``        rw    0       new data flits sent
+0x05     ``TX_REPLAYED``     rw    0       flits replayed
+0x06     ``RX_FLITS``        rw    0       data flits accepted
+0x07     ``RX_ERRORS``       rw    0       flits with bad CRC or kind
+0x08     ``NAKS_SENT``       rw    0       trailers sent with a NAK
+0x09     ``RESTARTS``        rw    0       link restarts
+0x0A     ``SCRATCH``         rw    0       32 bits with no function
+=======  ==================  ====  ======  ===================================
 
 Counters are 32 bits and wrap. A write to a counter in the cycle in which it
 counts sets the written value, and that cycle's count is lost.
@@ -531,5 +531,468 @@ three cycles in, one in the partition, three out.
 8 Floorplan and clocking
 ========================
 
-(Derived sizes, floorplan and clock plan follow the architecture plan and are
-completed with the first synthesis.)
+8.1 Partition floorplan
+-----------------------
+
+``link_port`` is a rectangle of about 200 x 115 um (core) at 52% starting
+utilization. Utilization is standard-cell plus macro area over core area. The
+following table gives the area that sets the size. The cell area rests on an
+assumed 0.16 um² a cell, so the first synthesis corrects it and the size with
+it.
+
+======================  ======  ==========  ==============================
+Content                 Count   Area (um²)  Basis
+======================  ======  ==========  ==============================
+standard cells          25,000  4,100       0.16 um² a cell
+``fakeram_256x128``     4       5,620       16.72 x 84.0 um
+``fakeregfile_128x64``  8       2,250       8.36 x 33.6 um
+total                           11,970
+core                            23,000      total / 0.52, 200 x 115 um
+======================  ======  ==========  ==============================
+
+The floorplan is described in R0, as placed in the left column. The line edge
+is west and the spine edge east. The transmit path runs from the spine edge to
+the line edge in the upper half, and the receive path runs back in the lower
+half.
+
+Both memory types have all their signal pins on the west edge in R0, on M4,
+and block M1 to M4 only, so routes on M5 and M6 can pass over them. The
+following table gives the placement of the memories.
+
+===========  =====  ===========  =============================================
+Memory       Count  Orientation  Placement
+===========  =====  ===========  =============================================
+replay       4      R0 and MY    band near the line edge, centred vertically,
+                                 in two back-to-back pairs
+staging      4      R0           upper half, near the spine edge
+pool         4      R0           lower half, near the spine edge
+===========  =====  ===========  =============================================
+
+In a replay pair the pin-free edges of the two macros meet, and each macro
+faces the logic on its own side of the pair. The band is 84 um tall and leaves
+about 15 um above and below it. The receive path crosses the band on M5 and M6.
+The staging and pool memories face the interior of the partition, and each
+set of four stands in a row with room for pin access in front of every macro.
+
+The following table gives the pins. Each bus is in bit order from south to
+north.
+
+==============================  =======================  ======
+Pins                            Edge                     Layers
+==============================  =======================  ======
+``line_tx_*``                   west, upper half         M4, M6
+``line_rx_*``                   west, lower half         M4, M6
+``sw_tx_*``                     east, upper half         M4, M6
+``sw_rx_*``                     east, lower half         M4, M6
+``link_clk``                    east, middle             M6
+``port_rst_n``, test ports      east, middle             M4
+``ring_up_in_*``                south, near spine edge   M5
+``ring_down_out_*``             south, near spine edge   M5
+``ring_up_out_*``               north, near spine edge   M5
+``ring_down_in_*``              north, near spine edge   M5
+supply                          M6 straps                M6
+==============================  =======================  ======
+
+Each half of an east or west edge offers about 1,800 tracks on M4 and the
+free two thirds of M6 for about 265 pins. Routing uses M2 to M6. The partition
+leaves every third M6 track free for routes of the top, and its own power
+straps stay on M6 and below.
+
+In the right column the partition is placed in MY. Its line edge is then east
+and its spine edge west. The south-to-north order of every bus and the north
+and south sides of the ring pins are kept, so the ring chain of each column
+lines up through the channels.
+
+8.2 Cluster floorplan
+---------------------
+
+``link_cluster`` is about 580 x 500 um. Its width is two partitions and the
+spine (200 + 180 + 200 um). Its height is four partitions, three channels of
+10 um and 5 um at the north and south edges (4 x 115 + 3 x 10 + 2 x 5 um).
+Channels may grow to 12 um at most. The spine width of 180 um is set by the
+south-edge pins (section 8.3) and is confirmed by the bus plan.
+
+Ports 0 to 3 form the left column from south to north, and ports 4 to 7 the
+right column from north to south. The following table gives the placement,
+with the lower-left corner of each partition outline in um.
+
+=============  ======  ===========  ==========
+Instance       Column  Orientation  Corner
+=============  ======  ===========  ==========
+``u_port0``    left    R0           (0, 5)
+``u_port1``    left    R0           (0, 130)
+``u_port2``    left    R0           (0, 255)
+``u_port3``    left    R0           (0, 380)
+``u_port4``    right   MY           (380, 380)
+``u_port5``    right   MY           (380, 255)
+``u_port6``    right   MY           (380, 130)
+``u_port7``    right   MY           (380, 5)
+=============  ======  ===========  ==========
+
+The line ports leave the die at the outer edge of each partition, ports 0 to 3
+on the west edge and ports 4 to 7 on the east edge, at the heights of the
+partition pins. The switch links leave the south edge of the spine in port
+order, port 0 at the west. Because the right column is numbered from north to
+south, the buses of the two columns nest without crossing, and the far pair
+(port 3 and port 4) takes the middle of the edge. The clock, reset, ring and
+test pins sit in the middle of the spine's south edge, between port 3 and
+port 4.
+
+The spine holds the south boundary along its south edge, the bridge of the
+register ring and the reset synchronizers near the south, and the stations of
+each bus along its route.
+
+8.3 South-edge pin budget
+-------------------------
+
+The following table counts the pins of the south edge.
+
+======================  =====
+Pins                    Count
+======================  =====
+switch links, 8 x 530   4,240
+outer ring, 2 x 57      114
+clocks and resets       4
+scan and test           26
+total                   4,384
+======================  =====
+
+Pins on the south edge use the vertical layers M5 (pitch 48 nm) and M7 (pitch
+64 nm), which give 20.8 + 15.6 = 36.5 tracks a micron. The switch links alone
+would fill every track of about 120 um (4,240 / 36.5 = 116 um). The 180 um
+spine offers about 6,560 tracks, so the 4,384 pins use 67% of them, and each
+port gets 22.5 um (about 820 tracks) for its 530 pins.
+
+Within the group of one port the pins stand in the order of the partition pins
+that they reach, so that no bus crosses another on its way north and into its
+partition. The group of a left-column port reads from west to east in the
+south-to-north order of its partition pins. The group of a right-column port
+reads from east to west, which reverses the bit order of the mirrored column at
+the south edge.
+
+8.4 Stations and bus routes
+---------------------------
+
+Each switch link has its south-boundary flops at the south edge and two
+stations (``link_station``) along its route in the spine. The following table
+gives the route from each port's group at the south edge to the middle of its
+partition's spine edge, and the length that one cycle must cover with the
+stations at one third and two thirds of the route.
+
+==========  ====  ===============  ===============
+Ports       Row   Route (um)       Per cycle (um)
+==========  ====  ===============  ===============
+0 and 7     0     75               25
+1 and 6     1     220              75
+2 and 5     2     370              125
+3 and 4     3     520              175
+==========  ====  ===============  ===============
+
+The route is the height of the partition middle (62.5 + 125 x row um) plus the
+run from the port's group to the spine edge (about 11, 34, 56 and 79 um). Buses
+run north on M5 and M7 and turn onto M4 and M6 at the partition pins. No bus is
+fed through a partition. Three banks of about 530 registers a port (the south
+boundary and two stations) give about 12,700 registers in the spine. Their
+data registers are clock-gated by valid. The bus plan lists for each port its
+stations, layers, repeaters and feedthroughs.
+
+8.5 Clocking
+------------
+
+``link_clk`` enters at the middle of the spine's south edge. A trunk runs north
+to the middle of the spine and branches from there to the south boundary, the
+stations, the bridge and the partitions' clock pins, which sit at the middle of
+each partition's spine edge. Each partition pin is reached earlier than the
+top's registers by that partition's own insertion delay, which its abstract
+carries, so that registers on both sides of a boundary are clocked together.
+
+The following table gives the targets of the link clock at SS.
+
+=======================================  ===================================
+Item                                     Target
+=======================================  ===================================
+insertion delay at the top's registers   about 300 ps
+flat skew across a boundary              30 ps
+port registers of each level             within 5% of the period (47 ps) of
+                                         that level's mean arrival
+=======================================  ===================================
+
+The mean arrival of a level is the reference from which its port budgets are
+measured. The longest branch, to ``u_port3`` and ``u_port4``, is about 520 um.
+
+``ring_clk`` has a small tree of its own in the ring half of the bridge at the
+south of the spine. It has no timing relation to ``link_clk``, and the only
+crossings are the handshake of the bridge and the reset synchronizers, each
+through ``synchronizer``. In ``shift`` both clock pins carry ``scan_clk`` on
+the same trees.
+
+Every register is in a scan chain. Each partition has four chains. The top
+joins chain i of the four partitions in a column into one chain, which gives
+chains 0 to 3 for the left column and 4 to 7 for the right, and puts its own
+registers into chains 8 to 11.
+
+9 Power
+=======
+
+The partition grid has M1 and M2 rails and straps on M5 (vertical) and M6
+(horizontal). Its supply pins are the M6 straps. The M5 straps cross the
+memories and tap their M4 supply pins. The top grid is a mesh on M8 and M9, fed
+from bump sites given as sources. It reaches the partitions' M6 pins through
+vias on M7, and it feeds the spine's own rails and straps, which follow the
+partition pattern.
+
+Static drops of the two levels add, so the 3% limit is shared out as in the
+following table (millivolts at the nominal 0.7 V).
+
+=================  ======  =========
+Level              Share   Drop (mV)
+=================  ======  =========
+``link_port``      1.0%    7
+``link_cluster``   2.0%    14
+both               3.0%    21
+=================  ======  =========
+
+Memory power is taken as 5 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeregfile_128x64``, which is 4 x 5 + 8 x 3 = 44 mW a partition and 352 mW
+in the cluster. These are estimates. The power of the logic comes from the
+activity of the workload run.
+
+10 Timing targets
+=================
+
+The following table gives the targets of both levels.
+
+==================================  =========================================
+Item                                Target
+==================================  =========================================
+setup                               SS, 0.63 V, 100 C, 5% OCV, 30 ps
+                                    uncertainty
+hold                                SS and FF, 8 ps uncertainty
+memories                            typical view only, derated by 10%
+``link_clk``, ``ring_clk``          0.941 ns and 5.0 ns in ``func``
+``scan_clk``                        10.0 ns (100 MHz) in ``shift``
+line ports                          380 ps input and output delay
+switch ports                        470 ps input and output delay
+ring ports                          2.5 ns input and output delay
+every port in ``shift``             3.0 ns
+loads                               4 fF (line and ring), 10 fF (switch)
+driver of inputs                    ``BUFx4_ASAP7_75t_R``
+SLVT cells                          at most 25% of the cells of each level
+==================================  =========================================
+
+Port delays apply at the top. Inside the cluster a switch port path has
+941 - 470 - 30 = 441 ps, a line port path 531 ps and a ring port path 2,470 ps.
+Synthesis maps to RVT cells first, and faster cells are used only where timing
+needs them.
+
+11 Port budgets of the partition
+================================
+
+The input and output budgets of ``link_port`` are listed here.
+
+12 Derived sizes and margins
+============================
+
+12.1 Replay window
+------------------
+
+The 480 ns channel round trip of in-rack copper through both FEC sublayers is
+510 cycles. A flit is retired when its acknowledge returns, which takes the
+flit itself (16 cycles), the round trip (510), the wait for the next trailer of
+the return direction (up to 16) and about 7 cycles of checking at both ends, or
+about 549 cycles. The following table gives the resulting margins.
+
+=========================================  ==============  ===================
+Quantity                                   Value           Derivation
+=========================================  ==============  ===================
+window coverage at full datapath rate      512 cycles      32 x 16
+retire time at 480 ns                      549 cycles      16 + 510 + 16 + 7
+rate at 480 ns                             93%             512 / 549
+longest round trip at full rate            about 470       512 - 16 - 16 - 7
+                                           cycles
+cycles a flit at the 200G line rate        about 21        16 / 0.75
+window coverage at the line rate           about 680       32 x 21.3
+                                           cycles
+retire time at the line rate               about 560       21 + 510 + 21 + 7
+                                           cycles
+=========================================  ==============  ===================
+
+A 200G line takes 200 of the 256 bits a cycle (212.5 Gb/s at 1.0625 GHz), so
+the FEC sublayer holds ``line_tx_ready`` low about a quarter of the time. At the
+line rate the window therefore covers the copper round trip with about 120
+cycles to spare, while at full datapath rate it limits the rate to 93%. The
+reset value of ``REPLAY_TIMEOUT`` (1024 cycles) lies above the retire time, so
+no replay starts without an error.
+
+Sequence numbers leave 127 numbers of newer range against a window of 32, and
+credit counts leave 2047 against about 480 credits a lane.
+
+12.2 Credits and buffers
+------------------------
+
+The staging credit loop is about 10 cycles: three stations in, the staging
+write, the earliest read, the credit register, three stations out and the
+switch's response. With 16 beats a lane, one lane can run at one beat a cycle
+with 6 beats to spare.
+
+The link credit loop spans the far switch's buffer. A lane at full rate sends
+15 slots every 16 cycles, so a 510-cycle loop needs 510 x 15 / 16, or about 480
+credits a lane, in the switch's own buffer.
+
+The pool holds the flit that is landing (at most 15 slots) and the slots that
+wait to drain. The drain frees one slot a cycle, 16 in the time that 15 land,
+so about 30 slots and those in the drain pipeline are in use at most. The bound
+of 64 slots (section 5.7) doubles this, and half of the 128 slots stay free.
+
+12.3 Trailer and wires
+----------------------
+
+The following table gives the trailer fields at 8 lanes.
+
+=========================  ====
+Field                      Bits
+=========================  ====
+kind, init_rx, reserved    4
+slot map, 15 x 4           60
+seq                        8
+ack                        9
+nak                        9
+credits, 8 x 12            96
+crc                        32
+used                       218
+reserved                   38
+=========================  ====
+
+The following table gives the switch-side wires of one port.
+
+===============  ========================  =====
+Interface        Signals                   Bits
+===============  ========================  =====
+transmit, in     valid, lane, data         260
+transmit, out    ready, credit             5
+receive, out     valid, lane, data         260
+receive, in      ready, credit             5
+one port                                   530
+eight ports                                4,240
+===============  ========================  =====
+
+13 Resets of one clock domain
+=============================
+
+Each top reset may be asserted alone while the other clock domain and the
+switch run. The rules below say what each keeps and loses, and a testbench
+can check them. The cycle timing at the ports is given in Ischitella-LL
+Link-Layer Cluster: Interface, section 7. A reset must stay low for at least
+3 cycles of its own clock, and both clocks run during every reset.
+
+13.1 Link reset
+---------------
+
+``link_rst_n`` resets every partition, the stations, the south boundary, the
+inner ring and the link half of the bridge.
+
+* Every beat held in the cluster is lost: staging, replay windows, pools,
+  stations and the flit on each line.
+* No beat sent by a switch before the reset is delivered after it. Flits from
+  before the reset that are still in a channel are dropped by the receiver,
+  which takes only init flits until its link is up.
+* ``CONTROL`` and ``REPLAY_TIMEOUT`` return to their reset values, and every
+  counter returns to 0.
+* After the reset every partition returns 16 staging credits for each lane,
+  and every far end starts its relayed counts from zero.
+* The ring domain runs on. An access that the bridge holds is answered exactly
+  once, with its result or with an error, after the link domain leaves reset.
+
+13.2 Ring reset
+---------------
+
+``ring_rst_n`` resets the ring half of the bridge, including the register of
+the outer ring.
+
+* The link domain is not disturbed. No beat is lost, and registers and
+  counters keep their values.
+* Frames on the outer ring that reach the cluster during the reset are lost.
+* An access that the bridge holds and has not answered when the reset takes
+  effect gets no response. Whether it was performed is not specified.
+* After the reset no response to an access taken before it leaves the cluster.
+  Requests for the cluster are answered with an error until the bridge has
+  completed its flush and opens.
+
+13.3 Switch reset
+-----------------
+
+A reset of the switch core on either side of a port's link lowers
+``sw<k>_rx_ready``.
+
+* The pool of port k is discarded, including the flit that is landing, and its
+  relayed counts restart from zero.
+* Port k restarts its link with ``init_rx`` clear, so the far port restarts
+  too. The far port's replay window and the flits in the channel towards
+  port k are lost.
+* Beats staged in port k are kept and sent once the link is up again, except
+  those in flits that were in port k's replay window.
+* The partition returns 16 - occupancy staging credits for each lane once it
+  sees both ready signals high again.
+* Every other port and the ring run on undisturbed.
+
+In every case, beats of a lane are delivered in order, once and unchanged.
+Beats are lost only at a reset or restart, and only from the places that the
+rules above name.
+
+14 Verification
+===============
+
+The self-checking testbench of ``link_cluster`` is written from this
+specification by an engineer other than the author of the RTL. It loops the
+line side of each port to a partner port through a channel model with delay,
+FEC pacing of ``line_tx_ready`` and error injection. It drives the eight switch
+ports with a switch model that grants credits as it drains, and it checks the
+order and data of every lane and the reset rules of section 13. An assertion
+holds the pool occupancy of every partition within 64 slots.
+
+The following table lists the runs, each selected by ``+test=NAME``.
+
+==================  ===========================================================
+Run                 Content and check
+==================  ===========================================================
+``workload``        all lanes of all ports at a 256-cycle round trip with
+                    ``line_tx_ready`` high. Prints
+                    ``FIGURE slots_per_kcycle N``, the payload slots delivered
+                    per 1000 cycles on the slowest port and direction, which
+                    must be at least 937.0 (937.5 ideal). Its activity gives
+                    the power figures.
+``one_lane``        one lane alone at full rate, which must reach the same rate
+``paced``           ``line_tx_ready`` paced at the 200G rate over a 510-cycle
+                    round trip. The window must never stall the transmitter.
+``crc_error``       one corrupted flit in full traffic. The rate must return
+                    to full within two round trips.
+``replay_errors``   repeated errors and lost acknowledges during long replays,
+                    a NAK during a replay, an acknowledge and a NAK in one
+                    trailer
+``link_reset``      ``link_rst_n`` in mid-traffic while the channels hold
+                    flits, then a switch beat and a ring access in the first
+                    cycle after the reset ends
+``ring_reset``      ``ring_rst_n`` during a ring access, then an access in the
+                    first cycle after the reset ends
+``switch_reset``    a switch reset on one port in mid-traffic, with the far end
+                    running, and a short and a long reset
+``latency``         switch-side loopback on every port through ``CONTROL``.
+                    Every port must show the same delay of 7 cycles.
+``registers``       reset value, access type and width of every register,
+                    unlisted addresses, a write to a counter as it counts, and
+                    a second access while the bridge is busy
+==================  ===========================================================
+
+Two Murphi models check the replay, ordering and initialization rules before
+the RTL of the replay, checker and pool units is written. ``link_message``
+models two ports exchanging flits over channels that lose and corrupt them,
+with a reset or a switch reset at either end, and treats any message that a
+state does not expect as an error. ``receive_pipeline`` models the receiver
+and pool cycle by cycle, with all their tables and only the stalls and bypasses
+stated in section 5. Both check ownership of every slot, data, order and
+deadlock at the smallest size at which requests collide, and run by
+``make model`` outside CI. Each counterexample becomes a testbench run.
+
+Mutants are run from the first landing whose testbench passes, and coverage
+from RTL freeze. A scan shift simulation covers every chain, and a short
+four-state simulation checks that no control output is unknown after reset.
