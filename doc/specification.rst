@@ -788,7 +788,109 @@ needs them.
 11 Port budgets of the partition
 ================================
 
-The input and output budgets of ``link_port`` are listed here.
+Every port of ``link_port`` except the clock is registered on one side of the
+boundary and registered again in the neighbouring partition or in the spine,
+so each boundary hop is one ``link_clk`` cycle. The cluster's own port delays
+(380 ps on the line side, 470 ps on the switch side, 2.5 ns on the ring) are
+the starting point, and the partition's budgets are derived from them so that
+a hop closes when each level meets its own budget.
+
+Budgets at both levels count from the mean clock arrival at the level's own
+registers. The partition's clock pin is fed early by the partition's insertion
+delay, so the two means coincide to within the 30 ps flat skew allowed across
+a boundary, and that skew is kept out of every hop. Once the 30 ps of setup
+uncertainty and the 30 ps of skew are taken out, a hop has
+941 - 30 - 30 = 881 ps to share between the partition and what lies outside
+it. The partition's budget is the part that lies outside, plus the skew.
+
+The estimates below are taken from the SS Liberty (0.63 V, 100 C, RVT) with
+the 5% derate and without parasitics. They are used only to check that each
+side's share is realistic.
+
+=====================================  ========================
+Element at SS                          Delay
+=====================================  ========================
+Flip-flop clock to output              about 75 ps
+Flip-flop setup                        about 30 ps
+``BUFx4`` into 12 um of M4 and 4 fF    about 60 ps
+Repeated wire on M5 (``BUFx8``)        about 75 ps per 100 um
+=====================================  ========================
+
+11.1 Registered ports
+---------------------
+
+A port whose register sits at the pin, with no logic between, keeps 291 ps
+inside the partition. That holds the clock-to-output or setup time, the port
+buffer and up to about 50 um of wire from the register to the pin, with about
+100 ps to spare. The other 590 ps belong to the top, and the budget is
+590 + 30 = 620 ps. The switch links (``sw_*``), the ring outputs and
+``scan_out`` are registered this way.
+
+On the switch links the top's 590 ps cover the station's clock-to-output and
+about 680 um of repeated wire into the partition, or about 740 um and the
+station's setup out of it. The longest switch route, from ports 3 and 4 to the
+south edge, is about 520 um in all, so the first station can stand anywhere
+along it.
+
+11.2 Line ports
+---------------
+
+The line pins face the cluster edge across a channel of at most 12 um. The
+top adds one port buffer and that wire (about 60 ps) to the 380 ps outside
+the cluster, so the budget is 380 + 60 + 30 = 470 ps. The partition keeps
+441 ps, against 531 ps for a register at the cluster's own line pins. This
+also covers ``line_tx_ready``, which reaches the flit builder's control logic.
+
+11.3 Ring, reset and scan inputs
+--------------------------------
+
+The ring node decodes a frame between its input pins and its register, so the
+ring inputs get the larger share. On a hop between two partitions the sending
+side keeps 291 ps and the channel is allowed 60 ps, which leaves
+881 - 291 - 60 = 530 ps for the receiving side. Its budget would be
+941 - 30 - 530 = 381 ps, and it is set to 390 ps, which leaves 521 ps inside.
+The hops that face the spine (the bridge into ``u_port0``, the spine register
+between the columns, and ``u_port7`` back to the bridge) then give the top
+360 ps in and 590 ps out, enough for about 370 um and 740 um of repeated wire.
+
+``port_rst_n`` comes from its own leaf register of the reset pipeline in the
+spine and takes the same 390 ps, which leaves 521 ps for the reset tree inside
+the partition. ``scan_in`` and ``scan_out`` chain from partition to partition
+in the same way as the ring and take the ring's budgets in functional mode.
+
+11.4 Budgets
+------------
+
+The following table gives the budgets written into the partition's sign-off
+configuration. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every
+minimum delay is 0, so hold is met with no help from outside.
+
+====================================  =========  =======  =======  ========
+Ports                                 Direction  Budget   Inside   Load
+====================================  =========  =======  =======  ========
+``sw_*``                              both       620 ps   291 ps   10 fF
+``line_*``                            both       470 ps   441 ps   4 fF
+``ring_up_in_*``,                     input      390 ps   521 ps
+``ring_down_in_*``, ``scan_in``
+``ring_up_out_*``,                    output     620 ps   291 ps   4 fF
+``ring_down_out_*``, ``scan_out``
+``port_rst_n``                        input      390 ps   521 ps
+every port in ``shift``               both       5.1 ns   4.87 ns  as above
+====================================  =========  =======  =======  ========
+
+In ``shift`` a hop between two partitions must close in one 10 ns cycle of
+``scan_clk``. With the same skew and channel allowances as above, the input
+and output budgets together must reach 9970 + 30 + 60 = 10060 ps, and each
+must cover the top's 3.0 ns and up to 1 ns of wiring across the cluster.
+Both are met with 5.1 ns on each side.
+
+``scan_en`` and ``test_mode`` are constants in both modes and need no budget.
+The implementation flow times them on ``link_clk`` with no outside delay,
+which is far tighter than the shift budget.
+
+These are the first budgets. They are rebalanced once from flat timing across
+both levels.
+
 
 12 Derived sizes and margins
 ============================
