@@ -1,0 +1,90 @@
+# ======================================================================
+# link_port.toml    Sign-off configuration of the port partition
+# ======================================================================
+
+include = "signoff/link_port.limits.toml"
+design  = "designs/link_port.json"
+
+[files]
+synth = "build/link_port/results/asap7/link_port/base/1_2_yosys.v"
+odb   = "build/link_port/results/asap7/link_port/base/6_final.odb"
+gds   = "build/link_port/results/asap7/link_port/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of the register file has the wrong ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/link_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/link_port.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Switch links, station in the spine
+[[timing.port]]
+name      = ["sw_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+load_ff   = 10.0
+
+# Line links, cluster edge through the channel
+[[timing.port]]
+name      = ["line_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+load_ff   = 4.0
+
+# Register ring and scan chain ends, neighbour partition or spine
+[[timing.port]]
+name      = ["ring_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.62]
+load_ff   = 4.0
+
+# Reset pipeline leaf in the spine
+[[timing.port]]
+name      = ["port_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis"
