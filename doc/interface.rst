@@ -20,7 +20,8 @@ Cycle n of a clock begins at its rising edge n. A register loaded at edge n
 holds its new value during cycle n, and an input driven during cycle n is
 sampled at edge n + 1. The tables below give signals by cycle. A lane, data or
 frame output is undefined while its valid is low, and every valid output is
-low in reset.
+low in reset. ``line_tx_start`` has a meaning only while ``line_tx_valid`` is
+high.
 
 2 Top ports
 ===========
@@ -44,7 +45,7 @@ Port                       Dir  Width  Clock     In reset  Function
 ``sw<k>_rx_credit_valid``  in   1      link      ignored   one grant of a switch entry
 ``sw<k>_rx_credit_lane``   in   3      link      ignored   its lane
 ``line<k>_tx_valid``       out  1      link      0         beat to the FEC sublayer
-``line<k>_tx_start``       out  1      link      0         beat 0 of a flit
+``line<k>_tx_start``       out  1      link      1         beat 0 of a flit
 ``line<k>_tx_data``        out  256    link      -         beat
 ``line<k>_tx_ready``       in   1      link      ignored   FEC sublayer takes the beat
 ``line<k>_rx_valid``       in   1      link      ignored   beat from the FEC sublayer
@@ -90,7 +91,7 @@ Port                       Dir  Width  In reset  Function
 ``sw_rx_credit_valid``     in   1      ignored   one grant of a switch entry
 ``sw_rx_credit_lane``      in   3      ignored   its lane
 ``line_tx_valid``          out  1      0         beat to the FEC sublayer
-``line_tx_start``          out  1      0         beat 0 of a flit
+``line_tx_start``          out  1      1         beat 0 of a flit
 ``line_tx_data``           out  256    -         beat
 ``line_tx_ready``          in   1      ignored   FEC sublayer takes the beat
 ``line_rx_valid``          in   1      ignored   beat from the FEC sublayer
@@ -146,13 +147,15 @@ Cycle          Place             Event
 3              partition         port flop holds X
 4              partition         X is written to staging
 f >= 5         partition         X is read into a flit slot and its entry freed
-f + 1          partition         ``sw_tx_credit_valid`` 1, lane 2
-f + 4          top               ``sw<k>_tx_credit_valid`` 1, lane 2, in cycle 9
+f + 2          partition         ``sw_tx_credit_valid`` 1, lane 2
+f + 5          top               ``sw<k>_tx_credit_valid`` 1, lane 2, in cycle 10
                                  at the earliest
+f + 6          partition         X on ``line_tx_data`` while ``line_tx_ready``
+                                 has been high, in cycle 11 at the earliest
 =============  ================  ================================================
 
-The loop from a beat to the next beat that its credit allows is therefore
-about 10 cycles, against 16 entries a lane.
+The switch can drive the next beat that this credit allows in cycle 11 at the
+earliest, so the loop is 12 cycles, against 16 entries a lane.
 
 The following table follows a beat of lane 5 from the pool to the switch and a
 later grant back into the relayed count.
@@ -182,34 +185,27 @@ seen three cycles late on the other side, behind every beat and credit that
 was sent before it changed. The switch link is up, as seen at one place, while
 both ready signals are high there.
 
-The switch must keep these rules.
-
-* It lowers ``sw<k>_rx_ready`` whenever either its sending or its receiving
-  side of the link is reset, and then forgets its staging credits.
-* Once lowered, ``sw<k>_rx_ready`` stays low for at least 8 cycles.
-* It forgets its staging credits when ``sw<k>_tx_ready`` falls.
-* It discards beats and staging credits that arrive while it sees the link
-  down.
-* It grants its free entries afresh, one a cycle, from the cycle in which it
-  sees both ready signals high again.
-
-The minimum of 8 low cycles covers the beats and credits that the partition
-sends until it sees the fall (cycles 0 to 3 below) and their three cycles
-through the stations. A shorter pulse would let them reach a switch that has
-already restarted and count them twice.
+The switch keeps the rules of Ischitella-LL Link-Layer Cluster:
+Specification, section 3.3, seen at the top ports. They include a minimum of
+16 cycles for which ``sw<k>_rx_ready`` stays low. The partition sends credits
+up to cycle 3 of the table below and beats up to cycle 5, and these reach the
+top up to cycle 8. The 16-cycle minimum covers them with margin.
 
 The partition keeps these rules.
 
 * From the cycle after its port flop shows ``sw_rx_ready`` low, it drives no
-  beat on ``sw_rx_*`` and no credit on ``sw_tx_credit_*``, and ignores grants.
-* In that cycle it discards the pool, including the flit that is landing,
-  sets R and A to zero and restarts its link with ``init_rx`` clear.
+  credit on ``sw_tx_credit_*`` and ignores grants. The drain reads nothing
+  more from the pool, but the beats that it read up to that cycle still leave
+  on ``sw_rx_*`` in the next two cycles.
+* In the cycle after its port flop shows the ready low, it discards the
+  pool, including the flit that is landing, sets R and A to zero and restarts
+  its link with ``init_rx`` clear.
 * Once it sees both ready signals high, it returns 16 - occupancy staging
   credits for each lane, one a cycle and lowest lane first, and after that one
   credit for every entry freed.
 
 The following table shows a switch that lowers ``sw<k>_rx_ready`` in cycle -1
-and raises it again in cycle g - 1, where g is at least 8.
+and raises it again in cycle g - 1, where g is at least 16.
 
 =============  ================  ================================================
 Cycle          Place             Event
@@ -218,18 +214,23 @@ Cycle          Place             Event
                                  credits and sends no beat
 0 to 2         spine             the low ready passes the south boundary and the
                                  stations
-3              partition         port flop shows the ready low
+3              partition         port flop shows the ready low, last slot read
+                                 from the pool, last credit on
+                                 ``sw_tx_credit_*``
 4              partition         pool discarded, R and A zero, link restart,
-                                 no beat, no credit, grants ignored
-4 to 6         top               last beats and credits that the partition sent
-                                 up to cycle 3, discarded by the switch
+                                 no credit, grants ignored
+4 to 5         partition         last two beats on ``sw_rx_*``, read from the
+                                 pool in cycles 2 and 3
+6              partition         ``sw_rx_valid`` 0 from here
+up to 6        top               last credits, discarded by the switch
+up to 8        top               last beats, discarded by the switch
 g - 1          top               ``sw<k>_rx_ready`` 1, switch may grant from this
                                  cycle
 g + 3          partition         port flop shows the ready high, first grant
                                  counted
-g + 4          partition         first staging credit (lane 0 first) at the
+g + 5          partition         first staging credit (lane 0 first) at the
                                  partition pin, at the earliest
-g + 7          top               first staging credit on ``sw<k>_tx_credit_*``
+g + 8          top               first staging credit on ``sw<k>_tx_credit_*``
 =============  ================  ================================================
 
 The partition's own ``sw_tx_ready`` falls only in reset, when the stations
@@ -241,8 +242,11 @@ and the south boundary are reset with it (section 7.1).
 5.1 Transmit
 ------------
 
-``line_tx_valid`` is high in every cycle outside reset. A beat is transferred
-in a cycle in which ``line_tx_valid`` and ``line_tx_ready`` are both high.
+``line_tx_valid`` is high in every cycle outside reset and 0 in reset. In
+reset ``line_tx_start`` is 1, because the output register already holds beat 0
+of the first init flit, but it has no meaning while ``line_tx_valid`` is 0. A
+beat is transferred in a cycle in which ``line_tx_valid`` and
+``line_tx_ready`` are both high.
 Otherwise the beat and ``line_tx_start`` are held. ``line_tx_start`` marks
 beat 0 of every flit, and flits follow each other without gaps. Beats 0 to 14
 are the payload slots and beat 15 is the trailer.
@@ -273,13 +277,13 @@ The receiver has no ready. It takes a beat in every cycle in which
 * A beat with ``line_rx_start`` is beat 0 of a flit. The next 15 beats taken
   are beats 1 to 15.
 * A start before beat 15 abandons the flit in progress, and its slots are
-  freed. Whether it also counts in ``RX_ERRORS`` and requests a NAK is not
-  specified, since the next data flit then arrives out of sequence and
-  requests the NAK. The beat with start begins a new flit.
+  freed. It does not count in ``RX_ERRORS`` and requests no NAK. The next
+  data flit then arrives out of sequence and requests the NAK. The beat with
+  start begins a new flit.
 * After reset, and after beat 15, a beat without start is discarded.
-* Reserved trailer bits are ignored on receipt.
-* In data and idle flits the acknowledge valid bit (trailer bit 80) is always
-  set. A received acknowledge with the bit clear is not taken.
+
+The trailer fields and the rules for taking them are given in
+Ischitella-LL Link-Layer Cluster: Specification, section 4.3.
 
 5.3 Fixed flits
 ---------------
@@ -322,10 +326,10 @@ Bits       Field      Meaning
 31:0       data       write data, or read data in a response
 =========  =========  =======================================================
 
-A response on the outer ring carries the tag, port and address of its request
-and a cluster field of 0. A read response carries the register's value and a
-write response the written data. The data of an error response is not
-specified, and a testbench ignores it.
+A response on the outer ring carries the tag, port and address of its request,
+a cluster field of 0 and reserved bits of 0. A read response carries the
+register's value, a write response the written data, and an error response
+data 0.
 
 6.2 Outer ring and bridge
 -------------------------
@@ -341,12 +345,15 @@ cycle n leaves on ``ring_out_*`` in cycle n + 1, with these changes.
 * The response of a taken access leaves in the first empty slot after it
   returns from the link half.
 
-The bridge is busy from the cycle after it takes a request until the response
-has left and the handshake between its halves has returned to idle, which is at
-most 8 ring cycles after the response leaves. While the outer ring has empty
-slots, every taken access is answered within 20 ring cycles. The link half
-answers with an error when no response with its tag returns within 64
-``link_clk`` cycles of sending the access onto the inner ring.
+The bridge is busy from the cycle after it takes a request until its response
+has left. The response leaves in the first empty slot after the handshake
+between the halves has returned to idle, so a request in the next slot finds
+the bridge idle. While the outer ring has empty slots, the response of a taken
+access leaves within 20 ring cycles of the cycle in which the request was on
+``ring_in``. An error after the 64-cycle timeout of the link half leaves within
+26 ring cycles, and an access caught by a link reset is answered within 26 ring
+cycles after ``link_rst_n`` rises. These bounds include one extra cycle for
+each synchronizer crossing.
 
 The following table shows a read of ``TX_FLITS`` (address 0x04) of port 5
 with tag 1, on ``ring_clk``. Cycles marked "about" depend on the phase of the
@@ -363,10 +370,13 @@ about 1        link half sees the request after its two synchronizer stages
 about 5        response back at the link half, 18 ``link_clk`` cycles later,
                acknowledge raised
 about 6        ring half sees the acknowledge after its two synchronizer
-               stages
-about 7        ``ring_out``: kind 2, tag 1, cluster 0, port 5, address 0x04,
-               data the value of ``TX_FLITS``
-about 12       handshake back at idle, next request can be taken
+               stages, takes the answer and lowers the request
+about 11       link half lowers the acknowledge, at least 32 ``link_clk``
+               cycles after raising it
+about 13       ring half sees the acknowledge low, handshake back at idle
+about 14       ``ring_out``: kind 2, tag 1, cluster 0, port 5, address 0x04,
+               data the value of ``TX_FLITS``. A request in the next slot can
+               be taken.
 =============  ==============================================================
 
 6.3 Inner ring and nodes
@@ -453,16 +463,13 @@ Register            Bits   Field
 ``RX_STATUS``       23:16  pool slots in use, 0 to 128
 ==================  =====  ==========================================
 
-Counters wrap at 32 bits. A restart counts once in ``RESTARTS`` whether it
-was seen from the far end or caused by a fall of ``sw_rx_ready``. Values of
-``REPLAY_TIMEOUT`` below 16 are not supported.
+The rules by which the counters count are given in Ischitella-LL Link-Layer
+Cluster: Specification, section 6.4.
 
-With ``CONTROL`` bit 0 set, each beat that the partition's ``sw_tx`` port
-flops take is sent on ``sw_rx_*`` in the next cycle instead of being staged,
-its staging credit is returned, and the drain waits. A beat driven on
-``sw<k>_tx_*`` in cycle -1 then appears on ``sw<k>_rx_*`` in cycle 7. Because
-the drain waits, the far port must send no data flits while loopback is set, or
-the pool overflows. The latency run keeps the partner port's switch idle.
+With ``CONTROL`` bit 0 set, a beat driven on ``sw<k>_tx_*`` in cycle -1
+appears on ``sw<k>_rx_*`` in cycle 7. The drain waits meanwhile, so the far
+port must send no data flits while the loopback is set. The latency run keeps
+the partner port's switch idle.
 
 7 Resets at the ports
 =====================
@@ -485,28 +492,29 @@ cycle s + 5         ``sw<k>_tx_ready``, ``sw<k>_tx_credit_valid``,
 cycle t + 4         first cycle in which a switch beat or grant is driven that
                     the south boundary takes
 edge t + 5          first line beat taken
-cycle t + 5         ``line<k>_tx_valid`` and ``line<k>_tx_start`` high, first
-                    init flit with ``init_rx`` clear, and the link half out of
-                    reset
+cycle t + 5         ``line<k>_tx_valid`` high with ``line<k>_tx_start`` on beat
+                    0 of the first init flit (``init_rx`` clear), and the link
+                    half out of reset
 cycle t + 8         partition port flop first shows ``sw_rx_ready``, and
                     ``sw<k>_tx_ready`` high at the top
-cycle t + 12        first staging credit at the top, at the earliest
+cycle t + 13        first staging credit at the top, at the earliest
 ==================  ==========================================================
 
 A switch beat driven in the first cycles after ``link_rst_n`` rises, up to
 cycle t + 3, is discarded, earns no credit and is never delivered. The switch
 has no staging credits after the reset, so a switch that keeps the credit rules
-sends its first beat only after it has seen the first credit in cycle t + 12.
+sends its first beat only after it has seen the first credit in cycle t + 13.
 The partition then returns 16 credits for each lane, lane 0 first.
 
 The ring domain keeps running. A ring access in the first ring cycle after
 ``link_rst_n`` rises is taken if the bridge is idle, and is answered exactly
-once, with its result or with an error. Which of the two is free, because the
-link half may find the request already pending when it leaves reset. An
-access that the bridge held from before the reset is answered in the same way,
-and a new request that arrives while it is held is answered with an error in
-its own slot. Accesses taken after the link half is idle again are served
-normally.
+once. It is answered with an error, without using the inner ring, when its
+request is already raised as the link half leaves reset in cycle t + 5, and is
+served otherwise. Which of the two occurs depends on the phase of the clocks
+and is free. An access that the bridge held from before the reset is answered
+in the same way, and a new request that arrives while it is held is answered
+with an error in its own slot. Accesses taken after the link half is idle
+again are served normally.
 
 7.2 Ring reset
 --------------
@@ -540,7 +548,7 @@ cluster after the reset.
 A switch reset is seen at the ports as a fall of ``sw<k>_rx_ready`` with the
 timing of section 4.2. The first switch beat that the partition accepts after
 it is one sent against the first staging credit of the restart, which appears
-at the top in cycle g + 7 at the earliest.
+at the top in cycle g + 8 at the earliest.
 
 8 Requests that meet
 ====================
@@ -576,21 +584,24 @@ address or resource, or says that the order is free.
        while that flit is in the window. A NAK for another number in the
        window starts a new replay from it at the next flit boundary. A NAK
        outside the window is ignored.
-   * - NAK and replay timeout in one cycle
-     - Order free. Either replay resends the flit that the NAK asks for.
+   * - NAK and replay timeout in one cycle, or a timeout during a replay
+       started by a NAK
+     - The timeout wins and replays from the oldest flit in the window, which
+       also resends the flit that the NAK asks for.
    * - Acknowledge that retires flits of a running replay
-     - Whether a retired flit whose resend has not started is still sent is
-       free. The receiver frees it as a duplicate.
+     - The replay moves to the new oldest flit one cycle later. A retired
+       flit whose resend starts in that cycle is still sent, and the receiver
+       frees it as a duplicate. No later retired flit is sent.
    * - NAK requested and the expected flit arrives before the NAK is sent
-     - Order free. A NAK that is still sent is ignored, because the
-       acknowledge in the same trailer retires that flit.
+     - The NAK is still sent and counts in ``NAKS_SENT``, but it does not
+       become outstanding. The far end ignores it when the acknowledge in the
+       same trailer retires that flit.
    * - Pool slot freed and allocated in one cycle
      - A slot freed in a cycle is allocated from the next cycle on, never in
        the same cycle.
    * - Staging write and read of one entry in one cycle
      - Cannot occur. A beat can be read from the cycle after its write, and an
-       entry is written again at the earliest one credit loop (about 10
-       cycles) after its read.
+       entry is written again at the earliest 10 cycles after its read.
    * - Pool write and drain read of one slot in one cycle
      - Cannot occur, because a slot is freed in the cycle of its read and
        reallocated only later.
@@ -606,6 +617,12 @@ address or resource, or says that the order is free.
      - The fall wins. The link restarts with ``init_rx`` clear.
    * - Staging credits owed for several lanes and for a looped-back beat
      - One credit leaves a cycle, lowest lane first. The others wait.
+   * - Ring write that sets ``CONTROL`` bit 0 while the drain sends slots
+     - A looped-back beat wins over a slot already read from the pool. Up to
+       two slots read in the first two cycles after the write are lost, and
+       their credits stay lost until the switch link restarts. This is a
+       known limitation (Ischitella-LL Link-Layer Cluster: Specification,
+       section 5.8).
    * - Beat that arrives in the cycle a reset ends
      - Section 7.1. A switch beat driven up to cycle t + 3 is discarded.
        A ring access in the first cycle is answered once, with its result or

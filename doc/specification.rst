@@ -59,18 +59,28 @@ Reset             Reach
 ``ring_rst_n``    ring half of the bridge
 ================  ==========================================================
 
+The synchronized link reset feeds one three-stage reset pipeline, which is
+shared by the whole link domain. Its final register drives ``port_rst_n`` of
+every partition, the stations, the south boundary, the spine register of the
+inner ring and the link half of the bridge. The fan-out from that register is
+a buffer tree built at placement, so every destination leaves reset in the
+same cycle.
+
 Reset timing on ``link_clk``: if ``link_rst_n`` is sampled high at edge t for
 the first time, the synchronized link reset is released after edge t+1, and
-``port_rst_n`` of every partition and the reset of the bridge's link half are
-released after edge t+4 (a two-stage synchronizer followed by a three-stage
-reset pipeline of equal depth for every partition). The stations and the south
-boundary are released together with the partitions. Assertion takes the same
-number of cycles.
+every output of the reset pipeline is released after edge t+4. Assertion takes
+the same number of cycles. A partition raises ``sw_tx_ready`` and
+``line_tx_valid`` at the first edge that samples ``port_rst_n`` high.
+
+Each top reset must stay low for at least 3 cycles of its own clock, and both
+clocks must run during every reset.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock pins carry
 ``scan_clk``, ``scan_en`` and ``test_mode`` are high, clock gates are enabled
-through their test pin, and the reset synchronizers are bypassed so that the
-reset pins reach the registers directly. ``test_mode`` is low in ``func``.
+through their test pin, and the reset synchronizers are bypassed. The
+three-stage reset pipeline is not bypassed, so ``port_rst_n`` follows the
+link reset pin by three cycles in both modes. ``test_mode`` is low in
+``func``.
 
 3 Ports
 =======
@@ -158,20 +168,40 @@ The switch link of a port is up while both ``sw_tx_ready`` (driven by the
 partition) and ``sw_rx_ready`` (driven by the switch) are high. The rules
 below hold on both sides, with each ready seen where it is sampled.
 
-* A beat that arrives while its receiver is in reset, or while the switch
-  link is down, is discarded.
+* A beat or credit that arrives while its receiver is in reset, or while
+  the receiving side sees the switch link down, is discarded.
 * A fall of either ready restarts the credits of both directions. Each side
   forgets the credits it holds.
 * A receiver grants its free entries afresh, one credit a cycle, only once
-  both ready signals are high again.
+  both ready signals are high again. No credit is sent while the sender sees
+  the link down.
 
 The partition therefore returns ``16 - occupancy`` staging credits for each
 lane after each restart of the switch link, and one credit for every staging
-entry freed after that. While ``sw_rx_ready`` is low the partition drains
-nothing to the switch and ignores credit grants (section 5.6).
+entry freed after that. The occupancy is taken in the first cycle in which
+the partition sees both ready signals high, after that cycle's staging write
+and read. While the partition sees ``sw_rx_ready`` low it ignores credit
+grants and drains nothing to the switch, apart from the beats already read
+from the pool when it saw the fall (section 5.6).
 
 Credits returned on ``sw_tx_credit_*`` are one per cycle at most, lowest lane
-first among lanes that are owed credits.
+first among lanes that are owed credits. A credit chosen in the last cycle in
+which the partition sees the link up can appear on ``sw_tx_credit_*`` in the
+first cycle in which it sees the link down. A switch that has already
+restarted drops it under the first rule above.
+
+The switch lowers ``sw_rx_ready`` when either its receiving or its sending
+side of the link is reset. Once lowered, ``sw_rx_ready`` must stay low for at
+least 16 cycles. The partition's port flop shows the fall four cycles after
+the switch drives it, and the drain then still sends up to two beats that it
+had already read from the pool, so beats reach the top up to nine cycles
+after the fall. A shorter pulse would let such beats, or credits sent
+before the partition saw the fall, reach a switch that has already restarted.
+The 16-cycle minimum covers them with margin. The cycle timing is given in
+Ischitella-LL Link-Layer Cluster: Interface, section 4.2.
+
+A beat on ``sw_tx_*`` whose lane is ``LANES`` or higher is discarded and
+earns no credit.
 
 4 Partition
 ===========
@@ -251,6 +281,14 @@ Only data flits have valid slots, and only data flits are numbered and kept
 in the replay window. Idle and init flits have an all-zero slot map and seq.
 An init flit carries no acknowledge, NAK or credits (those fields are zero).
 
+The acknowledge valid bit (bit 80) is set in data and idle flits whose
+trailer is built while the link is up, and is clear in init flits. A data or
+idle flit whose trailer is built after a restart (section 5.5) carries it
+clear. This is harmless, because a received acknowledge whose valid bit is
+clear is not taken. Reserved bits are sent as 0 and ignored on receipt. Lane
+fields of ``LANES`` or above in the slot map of a good trailer are not
+checked, and a conforming sender never sends one (section 5.8).
+
 CRC-32 uses the polynomial 0x04C11DB7, starts at 0xFFFFFFFF at beat 0, is fed
 bit 255 of each beat first, from beat 0 to beat 15, with the CRC field read as
 zero, and is placed without reflection or final inversion.
@@ -299,6 +337,11 @@ receiver's expected number), the relayed credit counts, and a NAK when the
 local receiver has requested one that has not been sent. A requested NAK goes
 into exactly one trailer.
 
+Flits are issued beat by beat up to 8 beats ahead of the line, and the choice
+above is made when beat 0 is issued. A beat written to staging therefore
+reaches the line at least 8 cycles after its port flop holds it, later by
+any wait for its slot and by the cycles in which ``line_tx_ready`` is low.
+
 5.2 Far credits
 ---------------
 
@@ -306,9 +349,10 @@ Link credits are the far switch's own. Each partition counts the grants its
 switch returns on ``sw_rx_credit_*`` and relays the cumulative count of every
 lane in every data and idle trailer (section 5.6). The transmitter keeps, for
 every lane, the newest count received and the number of slots it has sent on
-that lane since the link started. It sends a slot on a lane only while the
-difference is between 1 and 2047. A received count is taken only when it is
-newer than the one held.
+that lane since the link started. Replayed slots are not counted as sent.
+It sends a slot on a lane only while the difference is between 1 and 2047. A
+received count is taken only when it is newer than the one held, and it is
+used by the scheduler from the cycle after the receiver takes it.
 
 5.3 Acknowledge, NAK and replay
 -------------------------------
@@ -317,10 +361,11 @@ The window holds the flits from the oldest unacknowledged number up to the
 next number. It holds 32 flits at most.
 
 * An acknowledge with number a retires every flit before a, when a lies from
-  the oldest unacknowledged number to the next number. Otherwise it is
-  ignored.
+  the oldest unacknowledged number to the next number. An acknowledge equal
+  to the next number retires the whole window. Otherwise it is ignored.
 * A NAK for number n starts a replay from n when n lies in the window after
-  the acknowledge of the same trailer has been applied, and n is not the
+  the acknowledge of the same trailer has been applied, that is from the
+  oldest unacknowledged number to one below the next number, and n is not the
   number that the latest replay started from while that flit is still in the
   window. Otherwise it is ignored.
 * A replay sends flit n and every younger flit in the window again, in
@@ -329,6 +374,23 @@ next number. It holds 32 flits at most.
 * The timeout runs while the window is not empty, from the latest send of
   the oldest unacknowledged flit. When it reaches ``REPLAY_TIMEOUT`` cycles, a
   replay starts from the oldest unacknowledged flit.
+
+Acknowledges and NAKs are applied one cycle after the receiver takes them
+from a trailer.
+
+The timeout counts cycles from the cycle in which beat 0 of a send is
+issued, which can be up to 8 beats ahead of the line. The count is held at
+65,535 cycles. The timeout takes effect one cycle after the count reaches
+``REPLAY_TIMEOUT``, and its replay starts at the next flit boundary. Values of
+``REPLAY_TIMEOUT`` below 16 are not supported. A timeout wins over a NAK in
+the same cycle and over a replay started by a NAK that is still running, and
+replays from the oldest unacknowledged flit. A replay started by a timeout is
+the latest replay for the NAK rule above.
+
+An acknowledge that retires the flit at the replay position moves the replay
+to the new oldest flit one cycle later. A retired flit whose send starts in
+that cycle is still sent, so at most one duplicate results, and the far
+receiver frees it.
 
 A replayed flit keeps its payload beats, slot map and sequence number. Its
 kind, acknowledge, NAK, credit fields and CRC are built afresh.
@@ -346,19 +408,34 @@ A flit with good CRC, taken while the link is up:
   advances by one;
 * data flit ahead of the expected number (newer): all slots are freed, and a
   NAK for the expected number is requested;
-* data flit behind (a duplicate), or idle flit: all slots are freed, and no
-  NAK is requested;
+* data flit behind (a duplicate, any of the 128 numbers below the expected
+  one), or idle flit: all slots are freed, and no NAK is requested;
 * in every case above, the acknowledge, NAK and credit fields are taken.
 
 A flit with bad CRC, or a kind of 3, has all its slots freed and requests a
 NAK for the expected number while the link is up. Its fields are not taken.
+Such a flit counts in ``RX_ERRORS`` in every link state.
 
-Only one NAK is outstanding at a time. A requested NAK is outstanding from the
-trailer that carries it until the expected flit arrives or ``REPLAY_TIMEOUT``
-cycles have passed. Meanwhile no further NAK is requested.
+A flit that finds no free pool slot for one of its beats is rejected in the
+same way as a flit with bad CRC, and requests a NAK while the link is up, but
+it does not count in ``RX_ERRORS``. The occupancy bound of section 5.7 keeps
+this from happening while the drain runs.
 
-A flit whose ``line_rx_start`` comes before its beat 15 is abandoned: its
-slots are freed as for a bad CRC, and the beat with start begins a new flit.
+The verdict on a flit is given 2 cycles after its trailer is taken. The valid
+slots of an accepted flit are then linked one a cycle.
+
+Only one NAK is outstanding at a time. A requested NAK is sent in the next
+data or idle trailer that is built, and is then outstanding for exactly ``REPLAY_TIMEOUT``
+cycles, or until a data flit is accepted. Meanwhile no further NAK is
+requested. When the expected flit is accepted after the NAK was requested and
+before it was sent, the NAK is still sent but does not become outstanding.
+The far transmitter ignores it when the acknowledge in the same trailer
+already retires that flit, and otherwise replays once from it.
+
+A flit whose ``line_rx_start`` comes before its beat 15 is abandoned. Its
+slots are freed, it requests no NAK and it does not count in ``RX_ERRORS``.
+The beat with start begins a new flit. A beat without start where beat 0 is
+expected is discarded.
 
 5.5 Initialization and restart
 ------------------------------
@@ -379,13 +456,29 @@ flits with good CRC.
   since the triggering flit counts.
 * An init flit with ``init_rx`` set that arrives while the link is up is
   ignored.
+* A fall of ``sw_rx_ready`` restarts the link with ``init_rx`` clear, also
+  while the link is down (section 5.6).
 
 A restart empties the replay window, sets the next sequence number and the
 expected number to 0, clears the NAK state, sets the far credit counts and the
-sent counts to zero, frees the slots of the flit that is landing, and sets each
-lane's relayed count as section 5.6 states. Slots already linked onto lane
-lists are still drained. Data lost by a restart is at most the 32 flits of the
-replay window and the flits in the channel.
+sent counts to zero, and sets each lane's relayed count as section 5.6 states.
+The link is down from the cycle of the restart itself. Every restart counts
+once in ``RESTARTS``, and a reset does not count.
+
+At a restart seen from the far end only the slots of the init flit that
+caused it are freed. A flit landing behind that init flit gets its own verdict
+under the rules for a link that is down. Slots already linked onto lane lists
+are still drained. At a fall of ``sw_rx_ready`` the whole pool is discarded,
+including the flit that is landing.
+
+The flit that is being issued when a restart occurs is completed. Because
+issue runs up to 8 beats ahead of the line, one more data or idle flit can
+follow it on the line before the first init flit. A restart in the cycle in
+which a flit starts gives an init flit.
+
+Data lost by a restart is at most the 32 flits of the replay window and the
+flits in the channel, and at a fall of ``sw_rx_ready`` also the pool and the
+flit that is landing.
 
 5.6 Relayed credits
 -------------------
@@ -396,12 +489,14 @@ since the link started).
 
 * Each grant on ``sw_rx_credit_*`` for lane L adds one to R[L].
 * Each slot linked onto lane L adds one to A[L].
-* At a link restart triggered by the far end, R[L] becomes R[L] - A[L] and
-  A[L] becomes 0, so that the far transmitter starts from the credits that
-  are still free in the switch.
+* At every link restart R[L] becomes R[L] - A[L] and A[L] becomes 0, so
+  that the far transmitter starts from the credits that are still free in
+  the switch. A grant taken in the cycle of the restart is added after it,
+  which gives R[L] - A[L] + 1.
 * When ``sw_rx_ready`` falls, the partition discards the pool's slots (lists
   and the flit landing), sets R and A to zero, and restarts the link with
-  ``init_rx`` clear, so that the far end drops its old credits.
+  ``init_rx`` clear, so that the far end drops its old credits. R and A are
+  then already zero when the restart applies R - A.
 
 5.7 Drain
 ---------
@@ -410,7 +505,33 @@ Each cycle the drain sends the head slot of the lowest-numbered lane whose
 list is not empty on ``sw_rx_*`` and frees that slot. It never waits on
 credits, because every slot in the pool already has room in the switch. The
 pool holds only flits that are landing or draining, so its occupancy stays at
-or below 64 slots.
+or below 64 slots while the drain runs.
+
+With ``CONTROL`` bit 0 set the drain waits, so the far port must send no data
+flits while the loopback is set. A looped-back beat wins over a slot that the
+drain has already read from the pool. Setting the loopback while the drain
+sends can therefore lose up to two slots, those read in the first two cycles
+after the write, and their credits stay lost until the switch link restarts.
+This is a known limitation (section 5.8).
+
+5.8 Known limitations
+---------------------
+
+The design has the following known limitations. Each needs a condition that
+does not arise in normal operation with a conforming switch and far end.
+
+* Setting ``CONTROL`` bit 0 while the drain sends can lose up to two slots and
+  their credits (section 5.7).
+* After an acknowledge, the timeout age of the new oldest flit is taken as the
+  16-bit difference between the current cycle and the cycle of that flit's
+  latest send. If that send lies 65,536 or more cycles back, the difference
+  wraps, the age reads too low by a multiple of 65,536 and the timeout comes
+  late. This can happen only while ``line_tx_ready`` is held low for that
+  long.
+* A lane field of ``LANES`` or above in the slot map of an accepted flit is
+  linked onto no lane list. Its pool slot is neither drained nor freed until
+  the next fall of ``sw_rx_ready`` discards the pool. Such a field can occur
+  only when ``LANES`` is 6 or 7, and a conforming sender never sends one.
 
 6 Registers
 ===========
@@ -445,9 +566,15 @@ unchanged. A request whose cluster field is 0 is for this cluster.
 The bridge holds one access at a time. A request for this cluster that
 arrives while the bridge is idle and open is taken, and its ring slot leaves
 empty. A request that arrives while the bridge holds an access, or before the
-bridge is open after a ring reset, leaves in its own slot as an error response
-with its tag, port and address. The response of a taken access leaves in the
-first empty slot after it returns from the link half.
+bridge is open after a ring reset, leaves in its own slot as an error response.
+The response of a taken access leaves in the first empty slot after it has
+returned from the link half and the handshake between the halves has returned
+to idle. The bridge is busy until that response has left.
+
+Every response that leaves on the outer ring carries the tag, port and
+address of its request, a cluster field of 0 and reserved bits of 0. A read
+response carries the register's value, a write response the written data, and
+an error response data 0.
 
 The ring half and the link half exchange each access by a four-phase
 request and acknowledge handshake with two-stage synchronizers. After a ring
@@ -459,7 +586,22 @@ dropped.
 The link half sends the access onto the inner ring with the port field set to
 the node's position on the up path (port k < 4 at position k, port k >= 4 at
 position 11 - k) and its own tag. It answers with an error when no response
-with its tag returns within 64 cycles.
+with its tag returns within 64 ``link_clk`` cycles, counted from the cycle in
+which it sends the access onto the inner ring. It holds its acknowledge high
+for at least 32 ``link_clk`` cycles.
+
+After a reset of the link half alone, the link half never serves a request
+that was already high when it left reset, since it may have served it before
+the reset. If that request is still high 32 ``link_clk`` cycles later, the link
+half answers it with an error (or as a flush) without using the inner ring.
+Whether a write answered this way took effect before the reset is not
+specified. The 32-cycle windows assume that ``link_clk`` runs at least about
+2.5 times as fast as ``ring_clk``.
+
+While the outer ring has empty slots, every taken access is answered within a
+bounded time, and the bridge opens within a bounded time after a ring reset
+ends. The bounds are given in Ischitella-LL Link-Layer Cluster: Interface,
+sections 6.2 and 7.2.
 
 6.3 Inner ring
 --------------
@@ -473,35 +615,46 @@ On the up path a node serves a request whose port field is 0 and passes a
 request with the field decremented. It turns a read into a response with the
 register's value, and a write into a response with the written data. An access
 to an address that is not listed, or a write to a read-only register, gives an
-error response and changes nothing. Responses pass unchanged. A node in reset
-passes no frame.
+error response and changes nothing. A node keeps the tag, port field, address,
+reserved bits and data of the request in every response, apart from the read
+value. Responses pass unchanged. A node in reset passes no frame.
 
 6.4 Register map
 ----------------
+
+Every partition has the registers of the following table, at the same
+addresses.
 
 =======  ==================  ====  ======  ===================================
 Address  Name                Type  Reset   Contents
 =======  ==================  ====  ======  ===================================
 0x00     ``CONTROL``         rw    0       bit 0 switch-side loopback
 0x01     ``REPLAY_TIMEOUT``  rw    1024    bits 15:0 cycles
-0x02     ``LINK_STATUS``     ro    -       bit 0 link up, bit 1 init_rx, bit 2
+0x02     ``LINK_STATUS``     ro    0       bit 0 link up, bit 1 init_rx, bit 2
                                            replay in progress, bits 13:8
                                            flits in the window, bits 23:16
                                            next sequence number
-0x03     ``RX_STATUS``       ro    -       bits 7:0 expected number, bit 8 NAK
+0x03     ``RX_STATUS``       ro    0       bits 7:0 expected number, bit 8 NAK
                                            outstanding, bits 23:16 pool slots
                                            in use
 0x04     ``TX_FLITS``        rw    0       new data flits sent
 0x05     ``TX_REPLAYED``     rw    0       flits replayed
 0x06     ``RX_FLITS``        rw    0       data flits accepted
-0x07     ``RX_ERRORS``       rw    0       flits with bad CRC or kind
-0x08     ``NAKS_SENT``       rw    0       trailers sent with a NAK
+0x07     ``RX_ERRORS``       rw    0       flits with bad CRC or kind 3
+0x08     ``NAKS_SENT``       rw    0       trailers built with a NAK
 0x09     ``RESTARTS``        rw    0       link restarts
 0x0A     ``SCRATCH``         rw    0       32 bits with no function
 =======  ==================  ====  ======  ===================================
 
+Bits of ``CONTROL`` and ``REPLAY_TIMEOUT`` that are not listed read as 0 and
+ignore writes.
+
 Counters are 32 bits and wrap. A write to a counter in the cycle in which it
-counts sets the written value, and that cycle's count is lost.
+counts sets the written value, and that cycle's count is lost. ``TX_FLITS``
+and ``TX_REPLAYED`` count a flit when its beat 0 is issued, about 8 cycles
+before it reaches the line. ``NAKS_SENT`` counts every trailer built with the
+NAK flag, including a NAK that does not become outstanding. ``RX_ERRORS``
+counts in every link state and ``RESTARTS`` as section 5.5 states.
 
 With ``CONTROL`` bit 0 set, each beat that the partition's ``sw_tx`` port
 flops take is sent on ``sw_rx_*`` in the next cycle instead of being staged,
@@ -853,10 +1006,14 @@ The hops that face the spine (the bridge into ``u_port0``, the spine register
 between the columns, and ``u_port7`` back to the bridge) then give the top
 360 ps in and 590 ps out, enough for about 370 um and 740 um of repeated wire.
 
-``port_rst_n`` comes from its own leaf register of the reset pipeline in the
-spine and takes the same 390 ps, which leaves 521 ps for the reset tree inside
-the partition. ``scan_in`` and ``scan_out`` chain from partition to partition
-in the same way as the ring and take the ring's budgets in functional mode.
+``port_rst_n`` of every partition comes from the one final register of the
+shared reset pipeline in the spine (section 2), through a buffer tree built at
+placement. It takes the same 390 ps, which leaves 521 ps for the reset tree
+inside the partition. The 360 ps outside must cover the clock-to-output of
+the shared register and the branch of its buffer tree to the partition pin,
+which is about 380 um of repeated wire. ``scan_in`` and ``scan_out`` chain
+from partition to partition in the same way as the ring and take the ring's
+budgets in functional mode.
 
 11.4 Budgets
 ------------
@@ -932,10 +1089,10 @@ credit counts leave 2047 against about 480 credits a lane.
 12.2 Credits and buffers
 ------------------------
 
-The staging credit loop is about 10 cycles: three stations in, the staging
-write, the earliest read, the credit register, three stations out and the
-switch's response. With 16 beats a lane, one lane can run at one beat a cycle
-with 6 beats to spare.
+The staging credit loop is 12 cycles: three stages in, the port flop and
+staging write, the scheduler's pick, the read that frees the entry, the owed
+count, the credit register, three stages out and the switch's response. With
+16 beats a lane, one lane can run at one beat a cycle with 4 beats to spare.
 
 The link credit loop spans the far switch's buffer. A lane at full rate sends
 15 slots every 16 cycles, so a 510-cycle loop needs 510 x 15 / 16, or about 480
@@ -984,8 +1141,8 @@ eight ports                                4,240
 Each top reset may be asserted alone while the other clock domain and the
 switch run. The rules below say what each keeps and loses, and a testbench
 can check them. The cycle timing at the ports is given in Ischitella-LL
-Link-Layer Cluster: Interface, section 7. A reset must stay low for at least
-3 cycles of its own clock, and both clocks run during every reset.
+Link-Layer Cluster: Interface, section 7, and the minimum reset pulse in
+section 2.
 
 13.1 Link reset
 ---------------
@@ -1003,7 +1160,9 @@ inner ring and the link half of the bridge.
 * After the reset every partition returns 16 staging credits for each lane,
   and every far end starts its relayed counts from zero.
 * The ring domain runs on. An access that the bridge holds is answered exactly
-  once, with its result or with an error, after the link domain leaves reset.
+  once. It is answered with an error when its request is still raised to the
+  link half as that half leaves reset (section 6.2), and with its result when
+  the answer had already crossed to the ring half.
 
 13.2 Ring reset
 ---------------
@@ -1039,7 +1198,8 @@ A reset of the switch core on either side of a port's link lowers
 
 In every case, beats of a lane are delivered in order, once and unchanged.
 Beats are lost only at a reset or restart, and only from the places that the
-rules above name.
+rules above name, with one exception. Setting the loopback while the drain
+sends can lose up to two slots (section 5.7).
 
 14 Verification
 ===============
