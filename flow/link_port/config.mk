@@ -1,0 +1,94 @@
+# ======================================================================
+# config.mk    Flow settings of the link_port partition
+# ======================================================================
+
+export DESIGN_NAME               = link_port
+export DESIGN_NICKNAME           = link_port
+export PLATFORM                  = asap7
+
+export VERILOG_FILES             = $(sort $(wildcard $(ROOT)/rtl/*.v))
+export SDC_FILE                  = $(ROOT)/constraints/link_port.flow.sdc
+export FUNC_SDC_FILE             = $(ROOT)/constraints/link_port.func.sdc
+export VERILOG_TOP_PARAMS        = LANES 8
+
+export ADDITIONAL_LEFS           = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS           = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY           = fake.*
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# The macros have only a typical view, so it is read at both corners
+export CORNER                    = WC
+export ASAP7_USE_VT              = RVT SLVT
+export CORNERS                   = slow fast
+export SLOW_LIB_FILES            = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# Mapping uses RVT only, and SLVT comes in through timing repair. The
+# stock adder map (FAx1, HAxp5) gives slower carry chains than ABC's own
+# logic on this kit, so it is left out, and Yosys's generic ABC pass is
+# skipped, so that ABC runs once, on the cell library.
+export SYNTH_SCRIPT              = $(ROOT)/flow/scripts/synth_rvt.tcl
+export ADDER_MAP_FILE            =
+export SYNTH_ARGS                = -noabc
+export ABC_AREA                  = 0
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export CORE_TARGET_UTIL          = 0.52
+export CORE_ASPECT               = 0.575
+export CORE_EDGE_MARGIN          = 2.16
+export PRE_FLOORPLAN_TCL         = $(ROOT)/flow/scripts/core_size.tcl
+export POST_FLOORPLAN_TCL        = $(ROOT)/flow/scripts/scan_swap.tcl
+export M6_RESERVED_PHASE         = 2
+
+export MIN_ROUTING_LAYER         = M2
+export MAX_ROUTING_LAYER         = M6
+export MIN_CLK_ROUTING_LAYER     = M4
+
+# ----------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------
+
+# Every macro is placed by the script. The stock macro placer still
+# runs after it and, with no halo, leaves the fixed macros as they are.
+export MACRO_PLACEMENT_TCL       = $(ROOT)/flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO          = 0 0
+export MACRO_ROWS_HALO_X         = 2.16
+export MACRO_ROWS_HALO_Y         = 1.08
+export LINE_STRIP                = 14.0
+export REPLAY_PAIR_GAP           = 12.0
+export SPINE_STRIP               = 10.0
+export REGFILE_CHANNEL           = 8.64
+export STAGING_PATTERN           = *staging*
+export POOL_PATTERN              = *pool*
+
+# ----------------------------------------------------------------------
+# Power grid and pins
+# ----------------------------------------------------------------------
+
+export PDN_TCL                   = $(ROOT)/flow/scripts/pdn.tcl
+export POST_PDN_TCL              = $(ROOT)/flow/scripts/post_pdn.tcl
+export M6_STRAP_PITCH            = 2.688
+export LINE_EDGE                 = west
+export SPINE_EDGE                = east
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY             = 0.55
+export GPL_TIMING_DRIVEN         = 1
+export GPL_ROUTABILITY_DRIVEN    = 1
+export POST_GLOBAL_PLACE_TCL     = $(ROOT)/flow/scripts/global_connect.tcl
+export POST_DETAIL_PLACE_TCL     = $(ROOT)/flow/scripts/place_repair.tcl

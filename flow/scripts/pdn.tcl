@@ -1,0 +1,33 @@
+# ======================================================================
+# pdn.tcl    Partition grid: M1 and M2 rails, M5 straps, macros
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------
+
+# The M6 straps and the supply pins follow in m6_straps.tcl
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# ----------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------
+
+# The macros' supply bars run on M4 and meet the M5 straps above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,75 @@
+# ======================================================================
+# flow.mk    OpenROAD flow targets of the hardened levels
+# ======================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES := 4
+
+# The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both are
+# given on the command line. DFFHQx4 is barred because it has no scan
+# twin. SDFH stays free for the resizer once the flops are swapped.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+FLOW_TRACKS   := $(ROOT)/flow/scripts/make_tracks.tcl
+
+flow_work    = $(ROOT)/build/$(1)
+flow_results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
+
+define flow_make
+	mkdir -p $(call flow_work,$(1))
+	$(MAKE) --no-print-directory -C $(call flow_work,$(1)) -f $(FLOW_HOME)/Makefile \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	    WORK_HOME=$(call flow_work,$(1)) \
+	    NUM_CORES=$(FLOW_CORES) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    MAKE_TRACKS=$(FLOW_TRACKS) \
+	    $(2)
+endef
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth-% floorplan-% gp-% place-% report-% image-% flow-% check-floorplan
+
+synth-%:
+	$(call flow_make,$*,synth)
+	cp $(call flow_results,$*)/1_2_yosys.v $(call flow_work,$*)/synth.v
+	grep -E "Chip area|cells$$" $(ROOT)/build/$*/reports/asap7/$*/$(or $(FLOW_VARIANT),base)/synth_stat.txt | tail -n 3
+
+floorplan-%:
+	$(call flow_make,$*,floorplan)
+	cp $(call flow_results,$*)/2_floorplan.odb $(call flow_work,$*)/floorplan.odb
+
+gp-%:
+	$(call flow_make,$*,$(call flow_results,$*)/3_3_place_gp.odb)
+	cp $(call flow_results,$*)/3_3_place_gp.odb $(call flow_work,$*)/gp.odb
+
+place-%:
+	$(call flow_make,$*,place)
+	cp $(call flow_results,$*)/3_place.odb $(call flow_work,$*)/placed.odb
+	cp $(call flow_results,$*)/3_place.sdc $(call flow_work,$*)/placed.sdc
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=3_report STAGE_DB=3_place.odb)
+
+report-%:
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=3_report STAGE_DB=$(or $(STAGE_DB),3_place.odb))
+
+# Picture of the placed partition for the run records
+image-%:
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_image.tcl \
+	    RUN_LOG_NAME_STEM=3_image STAGE_DB=3_place.odb IMAGE_FILE=$(ROOT)/runs/$*_place.png)
+
+# Any ORFS target, such as do-place to rerun one stage without its
+# dependencies: make flow-link_port FLOW_TARGET=do-place
+flow-%:
+	$(call flow_make,$*,$(FLOW_TARGET))
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+check-floorplan:
+	$(call flow_make,link_port,run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan)
