@@ -62,13 +62,31 @@ module ring_node (
     localparam [6:0] ADDR_RESTARTS       = 7'h09;
     localparam [6:0] ADDR_SCRATCH        = 7'h0A;
 
-    wire [1:0]  in_kind    = ring_up_in_frame[55:54];
-    wire [2:0]  in_port    = ring_up_in_frame[49:47];
-    wire [6:0]  in_address = ring_up_in_frame[46:40];
-    wire [31:0] in_data    = ring_up_in_frame[31:0];
+    // Up path port flops
+    // The frame is registered before it is decoded, because the input
+    // budget leaves too little of the cycle for the decode and the writes.
+    reg         up_valid;
+    reg  [55:0] up_frame;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            up_valid <= 1'b0;
+        end else begin
+            up_valid <= ring_up_in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        up_frame <= ring_up_in_frame;
+    end
+
+    wire [1:0]  in_kind    = up_frame[55:54];
+    wire [2:0]  in_port    = up_frame[49:47];
+    wire [6:0]  in_address = up_frame[46:40];
+    wire [31:0] in_data    = up_frame[31:0];
 
     wire is_write   = in_kind == KIND_WRITE;
-    wire is_request = ring_up_in_valid & (is_write | (in_kind == KIND_READ));
+    wire is_request = up_valid & (is_write | (in_kind == KIND_READ));
     wire is_local   = is_request & (in_port == 3'd0);
 
     // ------------------------------------------------------------------
@@ -212,12 +230,12 @@ module ring_node (
         if (!rst_n) begin
             ring_up_out_valid <= 1'b0;
         end else begin
-            ring_up_out_valid <= ring_up_in_valid;
+            ring_up_out_valid <= up_valid;
         end
     end
 
     always @(posedge clk) begin
-        ring_up_out_frame <= ring_up_in_frame;
+        ring_up_out_frame <= up_frame;
         if (is_local) begin
             ring_up_out_frame[55:54] <= access_good ? KIND_RESPONSE : KIND_ERROR;
             if (access_good & ~is_write) begin

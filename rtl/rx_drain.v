@@ -148,27 +148,29 @@ module rx_drain #(
     // Relayed and accepted counts
     // ------------------------------------------------------------------
 
-    reg [LANES*12-1:0] accepted_count;
+    // The accepted count A is kept as R - A, which a restart loads into R
+    // directly, so no subtraction follows the grant. R - A itself moves by
+    // the grant and the link alike in every cycle, restart or not.
+    reg [LANES*12-1:0] relay_free;
 
     genvar lane;
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire        grant    = ready_port & credit_port_valid & (credit_port_lane == lane);
-            wire        taken    = link_valid & (link_lane == lane);
-            wire [11:0] relay    = relay_count[12*lane +: 12];
-            wire [11:0] accepted = accepted_count[12*lane +: 12];
+            wire        grant = ready_port & credit_port_valid & (credit_port_lane == lane);
+            wire        taken = link_valid & (link_lane == lane);
+            wire [11:0] relay = relay_count[12*lane +: 12];
+            wire [11:0] free  = relay_free[12*lane +: 12];
+            wire [11:0] base  = link_restart ? free : relay;
+            wire [11:0] step  = {{11{taken & ~grant}}, taken ^ grant};
 
             always @(posedge clk) begin
                 if (!rst_n || switch_down) begin
-                    relay_count[12*lane +: 12]    <= 12'd0;
-                    accepted_count[12*lane +: 12] <= 12'd0;
-                end else if (link_restart) begin
-                    relay_count[12*lane +: 12]    <= relay - accepted + {11'd0, grant};
-                    accepted_count[12*lane +: 12] <= {11'd0, taken};
+                    relay_count[12*lane +: 12] <= 12'd0;
+                    relay_free[12*lane +: 12]  <= 12'd0;
                 end else begin
-                    relay_count[12*lane +: 12]    <= relay + {11'd0, grant};
-                    accepted_count[12*lane +: 12] <= accepted + {11'd0, taken};
+                    relay_count[12*lane +: 12] <= base + {11'd0, grant};
+                    relay_free[12*lane +: 12]  <= free + step;
                 end
             end
         end

@@ -231,10 +231,12 @@ module rx_pool #(
     reg [6:0] head [0:LANES-1];
     reg [6:0] tail [0:LANES-1];
     reg [7:0] count [0:LANES-1];
+    reg [6:0] drain_slot;
 
-    wire [6:0] drain_slot = head[drain_lane];
     wire [6:0] drain_next = next_slot[drain_slot];
     wire [7:0] link_count = count[link_lane];
+
+    wire [6:0] head_quiet [0:LANES-1];
 
     always @(posedge clk) begin
         if (link_valid && link_count != 8'd0) begin
@@ -258,11 +260,13 @@ module rx_pool #(
                 end
             end
 
+            assign head_quiet[lane] = (link_here & emptied) ? link_slot : head[lane];
+
             always @(posedge clk) begin
-                if (link_here && emptied) begin
-                    head[lane] <= link_slot;
-                end else if (drain_here) begin
+                if (drain_here && !(link_here && emptied)) begin
                     head[lane] <= drain_next;
+                end else begin
+                    head[lane] <= head_quiet[lane];
                 end
                 if (link_here) begin
                     tail[lane] <= link_slot;
@@ -272,6 +276,33 @@ module rx_pool #(
             assign lane_ready[lane] = (count[lane] > 8'd1) | ((count[lane] == 8'd1) & ~drain_here);
         end
     endgenerate
+
+    // Drain slot one cycle ahead
+    // The drain always registers the lowest ready lane as its next
+    // request, so the pool looks up that lane's next head a cycle early
+    // and keeps it in a flop. The list walk then starts from a flop, and
+    // only a lane drained twice in a row takes the walk's result.
+    reg [2:0] next_lane;
+    integer   ready_index;
+
+    always @(*) begin
+        next_lane = 3'd0;
+        for (ready_index = LANES - 1; ready_index >= 0; ready_index = ready_index - 1) begin
+            if (lane_ready[ready_index]) begin
+                next_lane = ready_index[2:0];
+            end
+        end
+    end
+
+    wire next_walks = drain_request & (next_lane == drain_lane) & (count[drain_lane] != 8'd1);
+
+    always @(posedge clk) begin
+        if (next_walks) begin
+            drain_slot <= drain_next;
+        end else begin
+            drain_slot <= head_quiet[next_lane];
+        end
+    end
 
     // ------------------------------------------------------------------
     // Free map and occupancy
@@ -304,6 +335,7 @@ module rx_pool #(
             assert (!(verdict_valid && link_pending != 15'd0));
             assert (!(accept && overflow));
             assert (!(drain_request && count[drain_lane] == 8'd0));
+            assert (!(drain_request && drain_slot != head[drain_lane]));
         end
     end
 

@@ -303,25 +303,32 @@ module tx_flit_builder #(
     // Output buffer
     // ------------------------------------------------------------------
 
-    reg [256:0] buffer [0:BUFFER_DEPTH-1];
-    reg [2:0]   buffer_write;
-    reg [2:0]   buffer_read;
-    reg [3:0]   outstanding;
-    reg [3:0]   primed_left;
+    reg [256:0]            buffer [0:BUFFER_DEPTH-1];
+    reg [BUFFER_DEPTH-1:0] buffer_write;
+    reg [2:0]              buffer_read;
+    reg [3:0]              outstanding;
+    reg [3:0]              primed_left;
 
     wire line_take = line_tx_valid & line_tx_ready;
 
-    always @(posedge clk) begin
-        if (merge_valid) begin
-            buffer[buffer_write] <= buffer_entry;
-        end
-    end
+    genvar entry;
 
+    generate
+        for (entry = 0; entry < BUFFER_DEPTH; entry = entry + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (merge_valid && buffer_write[entry]) begin
+                    buffer[entry] <= buffer_entry;
+                end
+            end
+        end
+    endgenerate
+
+    // Write pointer, one-hot
     always @(posedge clk) begin
         if (!rst_n) begin
-            buffer_write <= 3'd0;
+            buffer_write <= {{BUFFER_DEPTH-1{1'b0}}, 1'b1};
         end else if (merge_valid) begin
-            buffer_write <= (buffer_write == BUFFER_DEPTH - 1) ? 3'd0 : buffer_write + 3'd1;
+            buffer_write <= {buffer_write[BUFFER_DEPTH-2:0], buffer_write[BUFFER_DEPTH-1]};
         end
     end
 
@@ -344,25 +351,36 @@ module tx_flit_builder #(
     end
 
     // Line output register
+    // Both candidates carry the reset value in reset and are kept as nets,
+    // so that synthesis leaves the late ready at the last mux of each bit
+    // rather than folding it into the candidates' logic.
+    wire         primed     = primed_left != 4'd0;
+    wire [256:0] line_ahead = primed ? 257'd0 : buffer[buffer_read];
+    wire [256:0] line_reset = {1'b1, 256'd0};
+
+    (* keep *) wire [256:0] line_taken = rst_n ? line_ahead : line_reset;
+    (* keep *) wire [256:0] line_held  = rst_n ? {line_tx_start, line_tx_data} : line_reset;
+
+    always @(posedge clk) begin
+        if (line_take) begin
+            {line_tx_start, line_tx_data} <= line_taken;
+        end else begin
+            {line_tx_start, line_tx_data} <= line_held;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             line_tx_valid <= 1'b0;
-            line_tx_start <= 1'b1;
-            line_tx_data  <= 256'd0;
             primed_left   <= PRIMED_BEATS - 4'd1;
             buffer_read   <= 3'd0;
         end else begin
             line_tx_valid <= 1'b1;
-            if (line_take) begin
-                if (primed_left != 4'd0) begin
-                    line_tx_start <= 1'b0;
-                    line_tx_data  <= 256'd0;
-                    primed_left   <= primed_left - 4'd1;
-                end else begin
-                    line_tx_start <= buffer[buffer_read][256];
-                    line_tx_data  <= buffer[buffer_read][255:0];
-                    buffer_read   <= (buffer_read == BUFFER_DEPTH - 1) ? 3'd0 : buffer_read + 3'd1;
-                end
+            if (line_take && primed) begin
+                primed_left <= primed_left - 4'd1;
+            end
+            if (line_take && !primed) begin
+                buffer_read <= (buffer_read == BUFFER_DEPTH - 1) ? 3'd0 : buffer_read + 3'd1;
             end
         end
     end

@@ -60,16 +60,21 @@ module tx_replay (
     wire       nak_in_window    = ack_usable ? nak_in_acked : nak_in_kept;
 
     reg        ack_pending;
+    reg        ack_moves;
     reg  [7:0] ack_number;
     reg        nak_pending;
     reg  [7:0] nak_number;
 
+    wire [7:0] oldest_after = ack_pending ? ack_number : oldest_seq;
+
     always @(posedge clk) begin
         if (!rst_n || link_restart) begin
             ack_pending <= 1'b0;
+            ack_moves   <= 1'b0;
             nak_pending <= 1'b0;
         end else begin
             ack_pending <= ack_usable;
+            ack_moves   <= ack_usable & (far_ack_next != oldest_after);
             nak_pending <= far_nak_valid & nak_in_window;
         end
     end
@@ -79,8 +84,6 @@ module tx_replay (
         nak_number <= far_nak_seq;
     end
 
-    wire       ack_moves    = ack_pending & (ack_number != oldest_seq);
-    wire [7:0] oldest_after = ack_pending ? ack_number : oldest_seq;
     wire       nak_repeat   = last_valid & (nak_number == last_start);
     wire       nak_taken    = nak_pending & ~nak_repeat;
 
@@ -131,7 +134,22 @@ module tx_replay (
     reg  [15:0] oldest_age;
     reg         timed_out;
 
-    wire        oldest_sent = flit_start & (start_seq == oldest_after);
+    // The send of the oldest flit is matched against all four number pairs
+    // from flops, so the late flit starts only select the result.
+    wire next_is_acked      = next_seq == ack_number;
+    wire next_is_oldest     = next_seq == oldest_seq;
+    wire replay_is_acked    = replay_seq == ack_number;
+    wire replay_is_oldest   = replay_seq == oldest_seq;
+    wire next_sent_oldest   = ack_pending ? next_is_acked : next_is_oldest;
+    wire replay_sent_oldest = ack_pending ? replay_is_acked : replay_is_oldest;
+    wire oldest_sent        = (data_flit_start & next_sent_oldest) | (replay_flit_start & replay_sent_oldest);
+
+    // One kind of start a cycle
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(data_flit_start && replay_flit_start));
+        end
+    end
 
     // Age of the oldest flit's latest send, held at its maximum
     always @(posedge clk) begin
