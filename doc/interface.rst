@@ -367,14 +367,14 @@ Ring cycle     Event
                to the link half
 about 1        link half sees the request after its two synchronizer stages
                and sends the access onto the inner ring
-about 5        response back at the link half, 18 ``link_clk`` cycles later,
+about 7        response back at the link half, 26 ``link_clk`` cycles later,
                acknowledge raised
-about 6        ring half sees the acknowledge after its two synchronizer
+about 8        ring half sees the acknowledge after its two synchronizer
                stages, takes the answer and lowers the request
-about 11       link half lowers the acknowledge, at least 32 ``link_clk``
+about 14       link half lowers the acknowledge, at least 32 ``link_clk``
                cycles after raising it
-about 13       ring half sees the acknowledge low, handshake back at idle
-about 14       ``ring_out``: kind 2, tag 1, cluster 0, port 5, address 0x04,
+about 15       ring half sees the acknowledge low, handshake back at idle
+about 16       ``ring_out``: kind 2, tag 1, cluster 0, port 5, address 0x04,
                data the value of ``TX_FLITS``. A request in the next slot can
                be taken.
 =============  ==============================================================
@@ -384,8 +384,10 @@ about 14       ``ring_out``: kind 2, tag 1, cluster 0, port 5, address 0x04,
 
 The link half sends an access with the port field set to the node's position
 on the up path (port k < 4 at position k, port k >= 4 at position 11 - k) and
-its own tag. A node registers each path once. A frame on ``ring_up_in_*`` in
-cycle n leaves on ``ring_up_out_*`` in cycle n + 1, and a frame on
+its own tag. A node registers the up path twice, once at the input and once
+after the register access, and the down path once. A frame on
+``ring_up_in_*`` in cycle n leaves on ``ring_up_out_*`` in cycle n + 2, and a
+frame on
 ``ring_down_in_*`` leaves on ``ring_down_out_*`` in cycle n + 1 unchanged.
 
 On the up path a node serves a request whose port field is 0 and passes any
@@ -403,24 +405,24 @@ the frame in the cycle given.
 Cycle  Place                                 Port field
 =====  ====================================  ===========
 0      link half output                      6
-1      ``u_port0`` up path                   5
-2      ``u_port1`` up path                   4
-3      ``u_port2`` up path                   3
-4      ``u_port3`` up path                   2
-5      ``u_port3`` down path                 2
-6      ``u_port2`` down path                 2
-7      ``u_port1`` down path                 2
-8      ``u_port0`` down path                 2
-9      spine register                        2
-10     ``u_port7`` up path                   1
-11     ``u_port6`` up path                   0
-12     ``u_port5`` up path, served           0
-13     ``u_port4`` up path                   0
-14     ``u_port4`` down path                 0
-15     ``u_port5`` down path                 0
-16     ``u_port6`` down path                 0
-17     ``u_port7`` down path                 0
-18     link half takes the response          0
+2      ``u_port0`` up path                   5
+4      ``u_port1`` up path                   4
+6      ``u_port2`` up path                   3
+8      ``u_port3`` up path                   2
+9      ``u_port3`` down path                 2
+10     ``u_port2`` down path                 2
+11     ``u_port1`` down path                 2
+12     ``u_port0`` down path                 2
+13     spine register                        2
+15     ``u_port7`` up path                   1
+17     ``u_port6`` up path                   0
+19     ``u_port5`` up path, served           0
+21     ``u_port4`` up path                   0
+22     ``u_port4`` down path                 0
+23     ``u_port5`` down path                 0
+24     ``u_port6`` down path                 0
+25     ``u_port7`` down path                 0
+26     link half takes the response          0
 =====  ====================================  ===========
 
 6.4 Registers

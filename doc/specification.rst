@@ -609,7 +609,9 @@ sections 6.2 and 7.2.
 Frames enter at ``u_port0``'s up path, climb the left column, turn at
 ``u_port3``, return on the down path, cross the spine at the south through
 one register, climb the right column from ``u_port7`` to ``u_port4``, return
-and end at the bridge. Every node registers both paths once.
+and end at the bridge. Every node registers the up path twice (at the input
+and after the register access) and the down path once, so an access takes
+26 ``link_clk`` cycles round the inner ring.
 
 On the up path a node serves a request whose port field is 0 and passes a
 request with the field decremented. It turns a read into a response with the
