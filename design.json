@@ -58,7 +58,10 @@
       "tb/link_cluster_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/flit_vectors.hex",
+      "tests/cases/model_figures.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

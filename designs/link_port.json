@@ -46,7 +46,10 @@
       "tb/link_cluster_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/flit_vectors.hex",
+      "tests/cases/model_figures.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [

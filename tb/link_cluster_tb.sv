@@ -1,0 +1,1170 @@
+// ======================================================================
+// link_cluster_tb.sv    Self-checking testbench of link_cluster
+// ======================================================================
+
+`timescale 1ns / 1ps
+
+module link_cluster_tb;
+
+    import bench_pkg::*;
+
+    // ==================================================================
+    // Clocks and resets
+    // ==================================================================
+
+    localparam real RING_PERIOD_NS = 5.0;
+
+    real         period_ns       = 0.941;
+    logic        link_clk        = 1'b0;
+    logic        ring_clk        = 1'b0;
+    logic        link_rst_n      = 1'b0;
+    logic        ring_rst_n      = 1'b0;
+    string       test_name       = "workload";
+    int unsigned watchdog_cycles = 0;
+    bit          run_done        = 1'b0;
+
+    // Halves split on whole picoseconds, so that they add up to the period
+    initial begin
+        real high_ns;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        high_ns = $floor(period_ns * 500.0) / 1000.0;
+        forever begin
+            #(period_ns - high_ns) link_clk = 1'b1;
+            #(high_ns) link_clk = 1'b0;
+        end
+    end
+
+    // The ring clock starts off the link clock's phase and drifts against it
+    initial begin
+        #1.3;
+        forever begin
+            #(RING_PERIOD_NS / 2.0) ring_clk = 1'b1;
+            #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+        end
+    end
+
+    always @(negedge link_clk) begin
+        cycle++;
+    end
+
+    // Where the partitions are surely held in reset, as the specification
+    // times port_rst_n from the sampled link_rst_n
+    int unsigned low_cycles    = 0;
+    int unsigned release_cycle = 0;
+    bit          long_low      = 1'b0;
+
+    always @(posedge link_clk) begin
+        link_reset_low = !link_rst_n;
+        if (!link_rst_n) begin
+            low_cycles++;
+            long_low = low_cycles >= 8;
+        end
+        else begin
+            if (low_cycles != 0) begin
+                release_cycle = cycle;
+            end
+            low_cycles = 0;
+        end
+        partition_held = (!link_rst_n && low_cycles >= 8) ||
+                         (link_rst_n && long_low && cycle <= release_cycle + 4);
+    end
+
+    // ==================================================================
+    // Design
+    // ==================================================================
+
+    logic         sw_tx_valid        [PORTS];
+    logic [2:0]   sw_tx_lane         [PORTS];
+    logic [255:0] sw_tx_data         [PORTS];
+    logic         sw_tx_ready        [PORTS];
+    logic         sw_tx_credit_valid [PORTS];
+    logic [2:0]   sw_tx_credit_lane  [PORTS];
+    logic         sw_rx_valid        [PORTS];
+    logic [2:0]   sw_rx_lane         [PORTS];
+    logic [255:0] sw_rx_data         [PORTS];
+    logic         sw_rx_ready        [PORTS];
+    logic         sw_rx_credit_valid [PORTS];
+    logic [2:0]   sw_rx_credit_lane  [PORTS];
+    logic         line_tx_valid      [PORTS];
+    logic         line_tx_start      [PORTS];
+    logic [255:0] line_tx_data       [PORTS];
+    logic         line_tx_ready      [PORTS];
+    logic         line_rx_valid      [PORTS];
+    logic         line_rx_start      [PORTS];
+    logic [255:0] line_rx_data       [PORTS];
+
+    logic         ring_in_valid;
+    logic [55:0]  ring_in_frame;
+    logic         ring_out_valid;
+    logic [55:0]  ring_out_frame;
+    logic [11:0]  scan_out;
+
+`define PORT_PINS(k) \
+        .sw``k``_tx_valid        (sw_tx_valid[k]), \
+        .sw``k``_tx_lane         (sw_tx_lane[k]), \
+        .sw``k``_tx_data         (sw_tx_data[k]), \
+        .sw``k``_tx_ready        (sw_tx_ready[k]), \
+        .sw``k``_tx_credit_valid (sw_tx_credit_valid[k]), \
+        .sw``k``_tx_credit_lane  (sw_tx_credit_lane[k]), \
+        .sw``k``_rx_valid        (sw_rx_valid[k]), \
+        .sw``k``_rx_lane         (sw_rx_lane[k]), \
+        .sw``k``_rx_data         (sw_rx_data[k]), \
+        .sw``k``_rx_ready        (sw_rx_ready[k]), \
+        .sw``k``_rx_credit_valid (sw_rx_credit_valid[k]), \
+        .sw``k``_rx_credit_lane  (sw_rx_credit_lane[k]), \
+        .line``k``_tx_valid      (line_tx_valid[k]), \
+        .line``k``_tx_start      (line_tx_start[k]), \
+        .line``k``_tx_data       (line_tx_data[k]), \
+        .line``k``_tx_ready      (line_tx_ready[k]), \
+        .line``k``_rx_valid      (line_rx_valid[k]), \
+        .line``k``_rx_start      (line_rx_start[k]), \
+        .line``k``_rx_data       (line_rx_data[k]),
+
+    link_cluster dut (
+        `PORT_PINS(0)
+        `PORT_PINS(1)
+        `PORT_PINS(2)
+        `PORT_PINS(3)
+        `PORT_PINS(4)
+        `PORT_PINS(5)
+        `PORT_PINS(6)
+        `PORT_PINS(7)
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_frame  (ring_in_frame),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_frame (ring_out_frame),
+        .link_clk       (link_clk),
+        .ring_clk       (ring_clk),
+        .link_rst_n     (link_rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0),
+        .scan_in        (12'd0),
+        .scan_out       (scan_out)
+    );
+
+`undef PORT_PINS
+
+    // ==================================================================
+    // Switch cores, channels and ring master
+    // ==================================================================
+
+    for (genvar k = 0; k < PORTS; k++) begin : g_port
+        switch_model #(.PORT(k)) u_switch (
+            .clk             (link_clk),
+            .tx_valid        (sw_tx_valid[k]),
+            .tx_lane         (sw_tx_lane[k]),
+            .tx_data         (sw_tx_data[k]),
+            .tx_ready        (sw_tx_ready[k]),
+            .tx_credit_valid (sw_tx_credit_valid[k]),
+            .tx_credit_lane  (sw_tx_credit_lane[k]),
+            .rx_valid        (sw_rx_valid[k]),
+            .rx_lane         (sw_rx_lane[k]),
+            .rx_data         (sw_rx_data[k]),
+            .rx_ready        (sw_rx_ready[k]),
+            .rx_credit_valid (sw_rx_credit_valid[k]),
+            .rx_credit_lane  (sw_rx_credit_lane[k])
+        );
+
+        line_channel #(.SOURCE(k)) u_channel (
+            .clk      (link_clk),
+            .tx_valid (line_tx_valid[k]),
+            .tx_start (line_tx_start[k]),
+            .tx_data  (line_tx_data[k]),
+            .tx_ready (line_tx_ready[k]),
+            .rx_valid (line_rx_valid[k ^ 1]),
+            .rx_start (line_rx_start[k ^ 1]),
+            .rx_data  (line_rx_data[k ^ 1])
+        );
+    end
+
+    ring_master u_ring (
+        .clk       (ring_clk),
+        .in_valid  (ring_in_valid),
+        .in_frame  (ring_in_frame),
+        .out_valid (ring_out_valid),
+        .out_frame (ring_out_frame)
+    );
+
+    // ==================================================================
+    // Register map
+    // ==================================================================
+
+    localparam int CONTROL        = 7'h00;
+    localparam int REPLAY_TIMEOUT = 7'h01;
+    localparam int LINK_STATUS    = 7'h02;
+    localparam int RX_STATUS      = 7'h03;
+    localparam int TX_FLITS       = 7'h04;
+    localparam int TX_REPLAYED    = 7'h05;
+    localparam int RX_FLITS       = 7'h06;
+    localparam int RX_ERRORS      = 7'h07;
+    localparam int NAKS_SENT      = 7'h08;
+    localparam int RESTARTS       = 7'h09;
+    localparam int SCRATCH        = 7'h0A;
+
+    localparam int POOL_BOUND     = 64;
+
+    // ==================================================================
+    // Watchdog and verdict
+    // ==================================================================
+
+    always @(posedge link_clk) begin
+        if (cycle == watchdog_cycles && !run_done) begin
+            mismatch($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+            finish_run();
+        end
+    end
+
+    function automatic void finish_run();
+        run_done = 1'b1;
+        $display("FIGURE cycles %0d", cycle);
+        if (mismatches == 0) begin
+            $display("BENCH PASS");
+        end
+        else begin
+            $display("%0d mismatches, the first: %s", mismatches, first_mismatch);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    final begin
+        if (!run_done) begin
+            $display("BENCH FAIL");
+        end
+    end
+
+    // ==================================================================
+    // Common steps
+    // ==================================================================
+
+    task automatic wait_cycles(int unsigned count);
+        repeat (count) @(posedge link_clk);
+    endtask
+
+    task automatic configure(int unsigned delay, bit pace, int unsigned depth, bit [7:0] lanes);
+        one_way_delay = delay;
+        for (int port = 0; port < PORTS; port++) begin
+            paced[port]          = pace;
+            tx_lanes[port]       = lanes;
+            replay_timeout[port] = 1024;
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_depth[port][lane] = depth;
+            end
+        end
+    endtask
+
+    task automatic set_traffic(bit enable);
+        for (int port = 0; port < PORTS; port++) begin
+            tx_enable[port] = enable;
+        end
+    endtask
+
+    task automatic wait_links_up(int unsigned limit);
+        int unsigned start;
+        bit          all_up;
+        start = cycle;
+        do begin
+            @(posedge link_clk);
+            all_up = 1'b1;
+            for (int port = 0; port < PORTS; port++) begin
+                all_up = all_up && line_up[port];
+            end
+        end while (!all_up && cycle - start < limit);
+        if (!all_up) begin
+            for (int port = 0; port < PORTS; port++) begin
+                if (!line_up[port]) begin
+                    mismatch($sformatf("port %0d: link not up %0d cycles after reset or restart", port, limit));
+                end
+            end
+        end
+    endtask
+
+    // Reset pins change a quarter period after the edge
+    task automatic set_link_reset(logic value);
+        @(posedge link_clk);
+        #(period_ns / 4.0);
+        link_rst_n = value;
+    endtask
+
+    task automatic set_ring_reset(logic value);
+        u_ring.next_slot();
+        ring_rst_n = value;
+    endtask
+
+    // Both resets from time zero, long enough to pass the two-stage
+    // synchronizers from any state; the ring is released first
+    task automatic bring_up();
+        u_ring.idle(8);
+        set_ring_reset(1'b1);
+        wait_cycles(8);
+        judging = 1'b1;
+        set_link_reset(1'b1);
+        wait_links_up(4 * one_way_delay + 400);
+    endtask
+
+    task automatic measure(int unsigned window, output real slowest_rate, output int slowest_port);
+        int unsigned start_count [PORTS];
+        real         rate;
+        for (int port = 0; port < PORTS; port++) begin
+            start_count[port] = delivered[port];
+        end
+        wait_cycles(window);
+        slowest_rate = 1.0e9;
+        slowest_port = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            rate = 1000.0 * (delivered[port] - start_count[port]) / window;
+            $display("port %0d: %0d slots from port %0d in %0d cycles, %0.1f per 1000 cycles",
+                     port, delivered[port] - start_count[port], port ^ 1, window, rate);
+            if (rate < slowest_rate) begin
+                slowest_rate = rate;
+                slowest_port = port;
+            end
+        end
+    endtask
+
+    // Stop the switches, let the links drain, then settle the books
+    task automatic finish_traffic();
+        set_traffic(1'b0);
+        wait_cycles(4 * one_way_delay + 800);
+        check_all_delivered();
+        for (int port = 0; port < PORTS; port++) begin
+            if (flits_bad_sent[port] != 0) begin
+                mismatch($sformatf("line %0d: %0d malformed flits sent", port, flits_bad_sent[port]));
+            end
+        end
+        if (u_ring.pending() != 0) begin
+            mismatch($sformatf("ring: %0d frames arrived that no access asked for", u_ring.pending()));
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            $display("line %0d: %0d new data flits, %0d replayed, %0d idle, %0d init, %0d NAKs sent",
+                     port, flits_new[port], flits_replayed[port], flits_idle[port], flits_init[port],
+                     naks_flagged[port]);
+        end
+    endtask
+
+    function automatic void expect_no_restarts();
+        for (int port = 0; port < PORTS; port++) begin
+            if (restarts_seen[port] != 0) begin
+                mismatch($sformatf("port %0d: %0d link restarts, expected none", port, restarts_seen[port]));
+            end
+        end
+    endfunction
+
+    // ==================================================================
+    // Model vectors: the bench's CRC and trailer checks against the model
+    // ==================================================================
+
+    logic [255:0] vectors       [0:2047];
+    logic [31:0]  model_figures [0:1];
+
+    task automatic check_vectors();
+        logic [255:0] beats [BEATS];
+        logic [255:0] expect_word;
+        int           count;
+        int           verdict;
+        vectors[0] = 'x;
+        $readmemh("tests/cases/flit_vectors.hex", vectors);
+        $readmemh("tests/cases/model_figures.hex", model_figures);
+        if ($isunknown(vectors[0]) || vectors[0] == 0 || $isunknown(model_figures[1])) begin
+            mismatch("model vectors in tests/cases could not be read");
+            return;
+        end
+        count = vectors[0];
+        if (count > 120) begin
+            mismatch($sformatf("model vector count %0d is beyond the bench's table", count));
+            return;
+        end
+        for (int v = 0; v < count; v++) begin
+            for (int i = 0; i < BEATS; i++) begin
+                beats[i] = vectors[1 + 17 * v + i];
+            end
+            expect_word = vectors[1 + 17 * v + 16];
+            verdict     = flit_verdict(beats);
+            if (flit_crc(beats) != expect_word[31:0] || verdict != int'(expect_word[39:32])) begin
+                mismatch($sformatf("model vector %0d: bench gives CRC %h verdict %0d, model %h verdict %0d",
+                                   v, flit_crc(beats), verdict, expect_word[31:0], expect_word[39:32]));
+            end
+        end
+        $display("checked %0d model flit vectors", count);
+    endtask
+
+    // ==================================================================
+    // Runs
+    // ==================================================================
+
+    // Pool use read over the ring on every port in turn, within the bound
+    task automatic sample_pool(output int unsigned peak);
+        logic [31:0] value;
+        peak = 0;
+        for (int round = 0; round < 4; round++) begin
+            for (int k = 0; k < PORTS; k++) begin
+                u_ring.must_read(k, RX_STATUS, value);
+                peak = (value[23:16] > peak) ? value[23:16] : peak;
+                if (value[23:16] > POOL_BOUND) begin
+                    mismatch($sformatf("port %0d: %0d pool slots in use, the bound is %0d", k, value[23:16], POOL_BOUND));
+                end
+            end
+        end
+    endtask
+
+    task automatic run_workload();
+        real         slowest;
+        int          port;
+        int unsigned pool_peak;
+        configure(128, 1'b0, 128, 8'hFF);
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(2000);
+        $display("FIGURE workload_from_ns %0d", int'($realtime));
+        fork
+            measure(4096, slowest, port);
+            sample_pool(pool_peak);
+        join
+        $display("FIGURE workload_to_ns %0d", int'($realtime));
+        $display("FIGURE pool_slots_peak %0d", pool_peak);
+        $display("slowest port %0d", port);
+        $display("FIGURE slots_per_kcycle %0.1f", slowest);
+        if (slowest < 937.0) begin
+            mismatch($sformatf("port %0d: %0.1f slots per 1000 cycles, the specification asks at least 937",
+                               port, slowest));
+        end
+
+        // A beat every third cycle leaves most slots of every flit empty
+        tx_interval = 3;
+        wait_cycles(2000);
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    task automatic run_one_lane();
+        real slowest;
+        int  port;
+        configure(128, 1'b0, 16, 8'h00);
+        for (int k = 0; k < PORTS; k++) begin
+            tx_lanes[k]         = 8'(1 << k);
+            rx_depth[k ^ 1][k]  = 512;
+        end
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(2000);
+        measure(4096, slowest, port);
+        $display("FIGURE one_lane_slots_per_kcycle %0.1f", slowest);
+        if (slowest < 937.0) begin
+            mismatch($sformatf("port %0d: one lane alone gives %0.1f slots per 1000 cycles, expected 937.5",
+                               port, slowest));
+        end
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    task automatic run_paced();
+        real slowest;
+        int  port;
+        real predicted;
+        configure(255, 1'b1, 128, 8'hFF);
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(3000);
+        measure_stall = 1'b1;
+        measure(4096, slowest, port);
+        measure_stall = 1'b0;
+        predicted = model_figures[1] / 10.0;
+        $display("FIGURE paced_slots_per_kcycle %0.1f", slowest);
+        $display("model predicts %0.1f", predicted);
+        for (int k = 0; k < PORTS; k++) begin
+            if (stall_flits[k] != 0) begin
+                mismatch($sformatf("line %0d: %0d idle or part-filled flits while the switch had data and credits",
+                                   k, stall_flits[k]));
+            end
+        end
+        if (slowest < predicted - 0.5) begin
+            mismatch($sformatf("port %0d: paced rate %0.1f below the model's %0.1f", port, slowest, predicted));
+        end
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    task automatic run_crc_error();
+        int unsigned round_trip;
+        int unsigned error_cycle;
+        int unsigned recovery;
+        int unsigned start_count;
+        int unsigned count;
+        configure(128, 1'b0, 128, 8'hFF);
+        round_trip = 2 * one_way_delay;
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(2000);
+
+        inject_mode[0]  = INJECT_DATA;
+        inject_beat[0]  = 3;
+        inject_bit[0]   = 77;
+        inject_after[0] = cycle;
+        inject_left[0]  = 1;
+        watch_port      = -1;
+        wait (injected[0] == 1);
+        error_cycle = inject_cycle[0];
+        $display("flit seq %0d on line 0 corrupted at cycle %0d", inject_seq[0], error_cycle);
+
+        wait_cycles(2 * round_trip - (cycle - error_cycle));
+        start_count = delivered[1];
+        wait_cycles(1024);
+        count = delivered[1] - start_count;
+
+        recovery = watch_cycle - error_cycle;
+        $display("FIGURE crc_recovery_cycles %0d", recovery);
+        $display("model predicts %0d", model_figures[0]);
+        $display("port 1: %0d slots in the 1024 cycles from two round trips after the error", count);
+        if (watch_cycle == 0 || recovery > 2 * round_trip) begin
+            mismatch($sformatf("port 1: corrupted flit not delivered within two round trips (%0d cycles)",
+                               2 * round_trip));
+        end
+        else if (recovery > model_figures[0] + 64) begin
+            mismatch($sformatf("port 1: recovery took %0d cycles, the model %0d", recovery, model_figures[0]));
+        end
+        if (count < 1024 * SLOTS / BEATS - SLOTS) begin
+            mismatch($sformatf("port 1: %0d slots in 1024 cycles after two round trips, full rate is %0d",
+                               count, 1024 * SLOTS / BEATS));
+        end
+        if (naks_flagged[1] != 1 || replays_started[0] != 1) begin
+            mismatch($sformatf("one error gave %0d NAKs from port 1 and %0d replays from port 0, expected 1 and 1",
+                               naks_flagged[1], replays_started[0]));
+        end
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    task automatic expect_counter(int port, int address, int unsigned expected, string name);
+        logic [31:0] value;
+        u_ring.must_read(port, address, value);
+        if (value != expected) begin
+            mismatch($sformatf("port %0d: %s reads %0d, the bench counted %0d", port, name, value, expected));
+        end
+    endtask
+
+    // Lines 2 and 3 are paced, so that a replay of the whole window lasts
+    // longer than the round trip and a NAK can arrive during it
+    task automatic run_replay_errors();
+        configure(255, 1'b0, 256, 8'hFF);
+        paced[2] = 1'b1;
+        paced[3] = 1'b1;
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(2000);
+
+        // Ports 2 and 3: errors in the original and inside the replays
+        inject_mode[2] = INJECT_DATA;
+        inject_beat[2] = 7;
+        inject_bit[2]  = 5;
+        inject_after[2] = cycle;
+        inject_left[2] = 1;
+
+        // Ports 4 and 5: the NAK is lost on the way back
+        inject_mode[4] = INJECT_DATA;
+        inject_beat[4] = 15;
+        inject_bit[4]  = 140;
+        inject_after[4] = cycle;
+        inject_left[4] = 1;
+        inject_mode[5] = INJECT_NAK;
+        inject_beat[5] = 15;
+        inject_bit[5]  = 75;
+        inject_after[5] = cycle;
+        inject_left[5] = 1;
+
+        // Ports 6 and 7: every flit from 7 lost for a while, so 6 hears no acknowledge
+        inject_mode[7]  = INJECT_ALL;
+        inject_beat[7]  = 0;
+        inject_bit[7]   = 200;
+        inject_after[7] = cycle;
+        inject_until[7] = cycle + 1400;
+        inject_left[7]  = 1;
+
+        wait (injected[2] == 1);
+        inject_mode[2] = INJECT_REPLAYED;
+        inject_skip[2] = 1;
+        inject_left[2] = 1;
+        wait (injected[2] == 2);
+        inject_skip[2] = 0;
+        inject_left[2] = 1;
+        wait (injected[2] == 3);
+        $display("line 2: errors in seq %0d and in two of its replays", inject_seq[2]);
+
+        wait_cycles(3000);
+        $display("injected: line 2 %0d, line 4 %0d, line 5 %0d, line 7 %0d",
+                 injected[2], injected[4], injected[5], injected[7]);
+        if (injected[5] != 1) begin
+            mismatch("line 5: no NAK came back to lose");
+        end
+        for (int k = 2; k < PORTS; k++) begin
+            $display("line %0d: %0d replays started, %0d by timeout, %0d during another replay, %0d flits replayed",
+                     k, replays_started[k], timeout_replays[k], replays_in_replay[k], flits_replayed[k]);
+        end
+        for (int k = 2; k < PORTS; k += 2) begin
+            if (timeout_replays[k] == 0) begin
+                mismatch($sformatf("line %0d: no timeout replay", k));
+            end
+        end
+        $display("FIGURE replay_timeout_cycles %0d", timeout_gap_max);
+        finish_traffic();
+        expect_no_restarts();
+
+        for (int k = 2; k < PORTS; k++) begin
+            expect_counter(k, TX_REPLAYED, flits_replayed[k], "TX_REPLAYED");
+            expect_counter(k, RX_ERRORS, injected[k ^ 1], "RX_ERRORS");
+            expect_counter(k, NAKS_SENT, naks_flagged[k], "NAKS_SENT");
+        end
+    endtask
+
+    task automatic run_link_reset();
+        int unsigned up_before [PORTS];
+        int unsigned progress  [PORTS][LANES];
+        logic [31:0] value;
+        bit          ok;
+        configure(128, 1'b0, 128, 8'hFF);
+        bring_up();
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.must_write(k, SCRATCH, 32'h5CA7_0000 | k);
+        end
+        u_ring.must_write(5, REPLAY_TIMEOUT, 32'h0321);
+        set_traffic(1'b1);
+        wait_cycles(1500);
+
+        // Reset in mid-traffic, flits in both directions of every channel
+        for (int k = 0; k < PORTS; k++) begin
+            up_before[k] = switch_up_count[k];
+            note_event(k);
+        end
+        set_link_reset(1'b0);
+        set_traffic(1'b0);
+
+        // The first init flit after the reset on lines 0 and 5 arrives with
+        // a bad CRC and init_rx set, which must not bring the link up
+        for (int k = 0; k < PORTS; k += 5) begin
+            inject_mode[k]  = INJECT_INIT;
+            inject_beat[k]  = 15;
+            inject_bit[k]   = 2;
+            inject_after[k] = cycle;
+            inject_left[k]  = 1;
+        end
+        wait_cycles(12);
+        set_link_reset(1'b1);
+        probe_cycle = cycle + 1;
+
+        // Ring access in the first ring cycle after the reset ends
+        u_ring.read(5, REPLAY_TIMEOUT, value, ok);
+        $display("ring: first access after the link reset: %s 0x%08h", ok ? "data " : "error", value);
+        if (!ok || value != 1024) begin
+            mismatch($sformatf("ring: first access after the link reset gave %s 0x%08h, expected REPLAY_TIMEOUT 1024",
+                               ok ? "data" : "an error", value));
+        end
+
+        wait_cycles(300);
+        for (int k = 0; k < PORTS; k++) begin
+            if (switch_up_count[k] == up_before[k]) begin
+                mismatch($sformatf("port %0d: switch link did not restart across the link reset", k));
+            end
+            check_fresh_credits(k);
+        end
+
+        set_traffic(1'b1);
+        wait_links_up(4 * one_way_delay + 400);
+        wait_cycles(600);
+        for (int k = 0; k < PORTS; k++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                progress[k][lane] = delivered_lane[k][lane];
+            end
+        end
+        wait_cycles(1500);
+        finish_traffic();
+        expect_no_lane_dead(progress);
+        report_losses();
+        expect_no_restarts();
+        if (injected[0] != 1 || injected[5] != 1) begin
+            mismatch("no init flit to damage after the link reset");
+        end
+
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.expect_read(k, SCRATCH, 32'h0);
+        end
+    endtask
+
+    task automatic run_ring_reset();
+        configure(128, 1'b0, 128, 8'hFF);
+        bring_up();
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.must_write(k, SCRATCH, 32'h5CA7_0000 | k);
+        end
+        set_traffic(1'b1);
+        wait_cycles(800);
+
+        // Once after an even and once after an odd number of accesses
+        ring_reset_during_access(7, 2, 0);
+        u_ring.expect_read(0, SCRATCH, 32'h5CA7_0000);
+        ring_reset_during_access(6, 3, 1);
+
+        u_ring.expect_read(4, SCRATCH, 32'h5CA7_0004);
+        u_ring.expect_read(1, SCRATCH, 32'h5CA7_0001);
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    // Longer than the bridge's own 64-cycle timeout, counted in ring cycles
+    localparam int RETRY_WAIT = 20;
+
+    task automatic burst_after_ring_reset(logic first_tag, logic [31:0] old_value, int port);
+        logic [55:0] answer;
+        int unsigned sent [4];
+        int unsigned answer_cycle;
+        bit          found;
+        bit          own_slot;
+        string       seen;
+
+        for (int i = 0; i < 4; i++) begin
+            u_ring.put(u_ring.frame(2'd0, first_tag ^ i[0], 0, port, SCRATCH, '0), sent[i]);
+        end
+        u_ring.idle(RETRY_WAIT);
+        do begin
+            u_ring.next_frame(found, answer, answer_cycle);
+            if (found) begin
+                own_slot = 1'b0;
+                for (int i = 0; i < 4; i++) begin
+                    own_slot = own_slot || (answer_cycle == sent[i] + 2 && answer[53] == (first_tag ^ i[0]));
+                end
+                seen = u_ring.outcome(found, answer, own_slot);
+                $display("ring: burst after the ring reset: %s", seen);
+                if (answer[55:54] == 2'd2 && answer[31:0] == old_value) begin
+                    mismatch($sformatf("ring: the response of the read before the ring reset came back as a new access's (%s)",
+                                       seen));
+                end
+                else if (!(answer[55:54] == 2'd3 && own_slot) &&
+                         !(answer[55:54] == 2'd2 && answer[31:0] == (32'h5CA7_0000 | port))) begin
+                    mismatch($sformatf("ring: burst after the ring reset answered %s", seen));
+                end
+            end
+        end while (found);
+    endtask
+
+    task automatic ring_reset_during_access(int first_port, int second_port, int parity);
+        logic [55:0] answer;
+        int unsigned sent;
+        logic        first_tag;
+        bit          found;
+        bit          own_slot;
+        int          attempts;
+
+        if (u_ring.link_accesses % 2 != parity) begin
+            u_ring.expect_read(1, SCRATCH, 32'h5CA7_0001);
+        end
+        $display("ring: reset during an access after %0d earlier accesses", u_ring.link_accesses);
+
+        // Read A goes out, and the ring domain resets while A is on the inner ring
+        first_tag = !u_ring.tag;
+        u_ring.tag = first_tag;
+        u_ring.put(u_ring.frame(2'd0, first_tag, 0, first_port, SCRATCH, '0), sent);
+        u_ring.idle(1);
+        set_ring_reset(1'b0);
+        u_ring.idle(4);
+        set_ring_reset(1'b1);
+
+        // Access B in the first ring cycle after the reset with A's tag, and
+        // three more in the next ring slots, before the bridge can open
+        burst_after_ring_reset(first_tag, 32'h5CA7_0000 | first_port, second_port);
+
+        // Then every few cycles until the bridge answers with data
+        u_ring.tag = !first_tag;
+        attempts = 0;
+        do begin
+            u_ring.access(2'd0, second_port, SCRATCH, '0, answer, own_slot, found, RETRY_WAIT);
+            attempts++;
+            $display("ring: access %0d after the burst: %s", attempts, u_ring.outcome(found, answer, own_slot));
+            if (found && answer[31:0] == (32'h5CA7_0000 | first_port)) begin
+                mismatch($sformatf("ring: the response of the read before the ring reset came back as a new access's (%s)",
+                                   u_ring.describe(answer)));
+            end
+            else if (found && answer[55:54] == 2'd2 && answer[31:0] != (32'h5CA7_0000 | second_port)) begin
+                mismatch($sformatf("ring: read after the ring reset returned %s, expected data 0x%08h",
+                                   u_ring.describe(answer), 32'h5CA7_0000 | second_port));
+            end
+            u_ring.tag = first_tag;
+        end while (!(found && answer[55:54] == 2'd2) && attempts < 60);
+        u_ring.idle(RETRY_WAIT);
+        if (u_ring.pending() != 0) begin
+            mismatch($sformatf("ring: %0d late answers after the ring reset", u_ring.pending()));
+        end
+        if (attempts >= 60) begin
+            mismatch("ring: bridge did not open after the ring reset");
+        end
+    endtask
+
+    // Small switch buffers keep the far transmitters short of credits, so a
+    // wrong relayed count after the restart shows as an overrun or a dead lane
+    task automatic run_switch_reset();
+        int unsigned progress [PORTS][LANES];
+        configure(128, 1'b0, 16, 8'hFF);
+        bring_up();
+        set_traffic(1'b1);
+        wait_cycles(1500);
+
+        // Switch 2 resets as a NAK reaches port 2, so that the restart meets
+        // a replay about to start, and only briefly, so that its switch link
+        // is back while the line link is still down and staging holds beats
+        inject_mode[2]  = INJECT_DATA;
+        inject_beat[2]  = 11;
+        inject_bit[2]   = 250;
+        inject_after[2] = cycle;
+        inject_left[2]  = 1;
+        wait (naks_delivered[2] == 1);
+        note_event(2);
+        note_event(3);
+        switch_reset[2] = 1'b1;
+        $display("port 2: switch reset at cycle %0d, as the NAK for seq %0d arrives", cycle, inject_seq[2]);
+        wait_cycles(40);
+        switch_reset[2] = 1'b0;
+
+        // Switch 6 stays in reset long after its link has come up again
+        note_event(6);
+        note_event(7);
+        switch_reset[6] = 1'b1;
+        $display("port 6: switch reset at cycle %0d", cycle);
+        wait_cycles(600);
+        switch_reset[6] = 1'b0;
+
+        wait_links_up(4 * one_way_delay + 400);
+        wait_cycles(800);
+        for (int k = 0; k < PORTS; k++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                progress[k][lane] = delivered_lane[k][lane];
+            end
+        end
+        wait_cycles(1500);
+        finish_traffic();
+        expect_no_lane_dead(progress);
+        report_losses();
+
+        for (int k = 0; k < PORTS; k++) begin
+            automatic int expected = (k == 2 || k == 3 || k == 6 || k == 7) ? 1 : 0;
+            if (restarts_seen[k] != expected) begin
+                mismatch($sformatf("port %0d: %0d link restarts, expected %0d", k, restarts_seen[k], expected));
+            end
+            expect_counter(k, RESTARTS, expected, "RESTARTS");
+        end
+        for (int k = 2; k < PORTS; k += 4) begin
+            if (restart_init_rx[k] != 1'b0 || restart_init_rx[k + 1] != 1'b1) begin
+                mismatch($sformatf("restart init flits carried init_rx %0d from port %0d and %0d from port %0d, expected 0 and 1",
+                                   restart_init_rx[k], k, restart_init_rx[k + 1], k + 1));
+            end
+        end
+    endtask
+
+    task automatic run_latency();
+        int unsigned worst;
+        int unsigned best;
+        configure(128, 1'b0, 128, 8'hFF);
+        bring_up();
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.must_write(k, CONTROL, 32'h1);
+            u_ring.expect_read(k, CONTROL, 32'h1, 32'h1);
+            loopback[k] = 1'b1;
+        end
+        set_traffic(1'b1);
+        wait_cycles(300);
+        set_traffic(1'b0);
+        wait_cycles(60);
+
+        worst = 0;
+        best  = 32'hFFFF_FFFF;
+        for (int k = 0; k < PORTS; k++) begin
+            $display("port %0d: %0d loopback beats, %0d to %0d cycles", k, latency_count[k],
+                     latency_min[k], latency_max[k]);
+            if (latency_count[k] == 0 || latency_min[k] != 7 || latency_max[k] != 7 || probes_left[k] != 0) begin
+                mismatch($sformatf("port %0d: switch-side latency %0d to %0d cycles over %0d beats (%0d lost), expected 7",
+                                   k, latency_min[k], latency_max[k], latency_count[k], probes_left[k]));
+            end
+            worst = (latency_max[k] > worst) ? latency_max[k] : worst;
+            best  = (latency_min[k] < best) ? latency_min[k] : best;
+        end
+        $display("FIGURE switch_latency_cycles %0d", worst);
+        if (worst != best) begin
+            mismatch($sformatf("switch-side latency differs between ports: %0d to %0d cycles", best, worst));
+        end
+
+        // Back to normal traffic through the line
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.must_write(k, CONTROL, 32'h0);
+            loopback[k] = 1'b0;
+        end
+        set_traffic(1'b1);
+        wait_cycles(1500);
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    // Port 0 loops back while port 1 keeps sending, so port 0's drain waits
+    // and its pool holds what the switch credits allow; then it drains
+    task automatic drain_waits_in_loopback();
+        logic [31:0] status;
+        set_traffic(1'b1);
+        wait_cycles(600);
+        tx_enable[0] = 1'b0;
+        wait_cycles(40);
+        u_ring.must_write(0, CONTROL, 32'h1);
+        loopback[0]  = 1'b1;
+        tx_enable[0] = 1'b1;
+        $display("port 0: loopback set at cycle %0d", cycle);
+        wait_cycles(400);
+        u_ring.must_read(0, RX_STATUS, status);
+        $display("port 0: %0d pool slots in use while the drain waits", status[23:16]);
+        if (status[23:16] > POOL_BOUND) begin
+            mismatch($sformatf("port 0: %0d pool slots in use, the bound is %0d", status[23:16], POOL_BOUND));
+        end
+        tx_enable[0] = 1'b0;
+        wait_cycles(40);
+        u_ring.must_write(0, CONTROL, 32'h0);
+        loopback[0]  = 1'b0;
+        tx_enable[0] = 1'b1;
+        wait_cycles(600);
+        finish_traffic();
+        if (latency_count[0] == 0 || latency_min[0] != 7 || latency_max[0] != 7) begin
+            mismatch($sformatf("port 0: loopback with the line busy took %0d to %0d cycles over %0d beats",
+                               latency_min[0], latency_max[0], latency_count[0]));
+        end
+    endtask
+
+    // Switch buffers of 6 a lane keep a held pool within the 64 slots of the
+    // specification, 48 credited slots and one landing flit
+    task automatic run_registers();
+        logic [31:0] status;
+        int          nodes [4];
+        configure(128, 1'b0, 6, 8'hFF);
+        bring_up();
+        wait_cycles(200);
+
+        // Reset values on every node
+        for (int k = 0; k < PORTS; k++) begin
+            u_ring.expect_read(k, CONTROL, 32'h0);
+            u_ring.expect_read(k, REPLAY_TIMEOUT, 32'd1024);
+            for (int address = TX_FLITS; address <= SCRATCH; address++) begin
+                u_ring.expect_read(k, address, 32'h0);
+            end
+            u_ring.expect_read(k, LINK_STATUS, 32'h0000_0003, 32'h00FF_3F07);
+            expect_rx_status(k, 0);
+        end
+
+        // Every writable register gets its own value before any is read
+        // back, once upwards and once downwards through the map, so that
+        // one decoded address written twice shows
+        nodes = '{0, 3, 4, 7};
+        foreach (nodes[n]) begin
+            automatic int k = nodes[n];
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int i = 0; i < WRITABLE; i++) begin
+                    automatic int address = writable[pass == 0 ? i : WRITABLE - 1 - i];
+                    u_ring.must_write(k, address, register_pattern(k, address, pass));
+                end
+                for (int i = 0; i < WRITABLE; i++) begin
+                    u_ring.expect_read(k, writable[i], register_pattern(k, writable[i], pass),
+                                       register_mask(writable[i]));
+                end
+            end
+
+            u_ring.must_write(k, SCRATCH, 32'hFFFF_FFFF);
+            u_ring.expect_read(k, SCRATCH, 32'hFFFF_FFFF);
+            u_ring.must_write(k, SCRATCH, 32'hA5A5_5A5A ^ k);
+            u_ring.must_write(k, CONTROL, 32'h0);
+            u_ring.expect_read(k, CONTROL, 32'h0, 32'h1);
+            u_ring.must_write(k, REPLAY_TIMEOUT, 32'd1024);
+            for (int address = TX_FLITS; address <= RESTARTS; address++) begin
+                u_ring.must_write(k, address, 32'h0);
+            end
+
+            // Refused accesses change nothing
+            u_ring.must_read(k, LINK_STATUS, status);
+            u_ring.expect_error(2'd1, k, LINK_STATUS, ~status);
+            u_ring.expect_read(k, LINK_STATUS, status);
+            u_ring.must_read(k, RX_STATUS, status);
+            u_ring.expect_error(2'd1, k, RX_STATUS, ~status);
+            u_ring.expect_read(k, RX_STATUS, status, 32'h0000_01FF);
+            u_ring.expect_error(2'd0, k, 7'h0B, '0);
+            u_ring.expect_error(2'd1, k, 7'h0B, 32'h1);
+            u_ring.expect_error(2'd0, k, 7'h7F, '0);
+            u_ring.expect_error(2'd1, k, 7'h40, 32'h1);
+        end
+        u_ring.expect_read(0, SCRATCH, 32'hA5A5_5A5A);
+
+        busy_bridge();
+        outer_ring_passing();
+
+        // Counters against the line monitors, with one error on line 1
+        set_traffic(1'b1);
+        wait_cycles(600);
+        inject_mode[1]  = INJECT_DATA;
+        inject_beat[1]  = 9;
+        inject_bit[1]   = 3;
+        inject_after[1] = cycle;
+        inject_left[1]  = 1;
+        wait_cycles(1200);
+        finish_traffic();
+        for (int k = 0; k < PORTS; k++) begin
+            expect_counter(k, TX_FLITS, flits_new[k], "TX_FLITS");
+            expect_counter(k, TX_REPLAYED, flits_replayed[k], "TX_REPLAYED");
+            expect_counter(k, RX_FLITS, flits_new[k ^ 1], "RX_FLITS");
+            expect_counter(k, RX_ERRORS, injected[k ^ 1], "RX_ERRORS");
+            expect_counter(k, NAKS_SENT, naks_flagged[k], "NAKS_SENT");
+            expect_counter(k, RESTARTS, 0, "RESTARTS");
+            u_ring.expect_read(k, LINK_STATUS, 32'h0000_0003 | ((flits_new[k] % 256) << 16), 32'h00FF_3F07);
+            expect_rx_status(k, flits_new[k ^ 1] % 256);
+        end
+        if (injected[1] != 1) begin
+            mismatch("line 1: the error was not injected");
+        end
+        drain_waits_in_loopback();
+    endtask
+
+    localparam int WRITABLE = 9;
+    localparam int writable [WRITABLE] = '{CONTROL, REPLAY_TIMEOUT, TX_FLITS, TX_REPLAYED, RX_FLITS,
+                                           RX_ERRORS, NAKS_SENT, RESTARTS, SCRATCH};
+
+    // CONTROL stays clear, so that no loopback starts in the middle of the check
+    function automatic logic [31:0] register_pattern(int port, int address, int pass);
+        case (address)
+            CONTROL:        return 32'h0;
+            REPLAY_TIMEOUT: return 32'h0280 + 16 * pass + port;
+            default:        return 32'h1234_5600 ^ (address << 8) ^ (pass << 16) ^ port;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] register_mask(int address);
+        case (address)
+            CONTROL:        return 32'h1;
+            REPLAY_TIMEOUT: return 32'hFFFF;
+            default:        return 32'hFFFF_FFFF;
+        endcase
+    endfunction
+
+    // Idle flits land in the pool too, so only the bound on its use is fixed
+    task automatic expect_rx_status(int port, logic [7:0] expected);
+        logic [31:0] value;
+        u_ring.must_read(port, RX_STATUS, value);
+        if (value[8:0] != {1'b0, expected} || value[23:16] > POOL_BOUND) begin
+            mismatch($sformatf("port %0d: RX_STATUS 0x%08h, expected number %0d, no NAK outstanding, pool at most %0d",
+                               port, value, expected, POOL_BOUND));
+        end
+    endtask
+
+    // A second request while the bridge holds one: an error in its own slot
+    task automatic busy_bridge();
+        logic [55:0] first;
+        logic [55:0] second;
+        logic [55:0] answer;
+        int unsigned first_cycle;
+        int unsigned second_cycle;
+        int unsigned answer_cycle;
+        bit          found;
+
+        first  = u_ring.frame(2'd0, 1'b0, 0, 7, SCRATCH, '0);
+        second = u_ring.frame(2'd0, 1'b1, 0, 2, RX_ERRORS, '0);
+        u_ring.put_pair(first, second, first_cycle, second_cycle);
+
+        u_ring.collect(1'b1, second_cycle, found, answer, answer_cycle);
+        if (!found || answer_cycle != second_cycle + 2 ||
+            answer != u_ring.frame(2'd3, 1'b1, 0, 2, RX_ERRORS, '0)) begin
+            mismatch($sformatf("ring: second request to a busy bridge answered %s in ring cycle +%0d, expected an error in its own slot",
+                               found ? u_ring.describe(answer) : "nothing", answer_cycle - second_cycle));
+        end
+        u_ring.collect(1'b0, first_cycle, found, answer, answer_cycle);
+        if (!found || answer[55:54] != 2'd2 || answer[31:0] != (32'hA5A5_5A5A ^ 7)) begin
+            mismatch($sformatf("ring: request held by the bridge answered %s, expected SCRATCH of port 7",
+                               u_ring.outcome(found, answer, 1'b0)));
+        end
+        u_ring.tag = 1'b0;
+    endtask
+
+    // Frames for other clusters, and responses, pass in one ring cycle
+    task automatic outer_ring_passing();
+        logic [55:0] passing  [3];
+        logic [55:0] expected [3];
+        logic [55:0] answer;
+        int unsigned sent;
+        int unsigned answer_cycle;
+        bit          found;
+
+        passing[0]  = u_ring.frame(2'd0, 1'b1, 3, 5, SCRATCH, '0);
+        expected[0] = u_ring.frame(2'd0, 1'b1, 2, 5, SCRATCH, '0);
+        passing[1]  = u_ring.frame(2'd2, 1'b0, 0, 4, TX_FLITS, 32'hDEC0_0DED);
+        expected[1] = passing[1];
+        passing[2]  = u_ring.frame(2'd3, 1'b1, 6, 1, 7'h33, 32'h0);
+        expected[2] = passing[2];
+        for (int i = 0; i < 3; i++) begin
+            u_ring.put(passing[i], sent);
+            u_ring.next_frame(found, answer, answer_cycle);
+            if (!found || answer != expected[i] || answer_cycle != sent + 2) begin
+                mismatch($sformatf("ring: frame %s for elsewhere came out as %s",
+                                   u_ring.describe(passing[i]), u_ring.outcome(found, answer, 1'b0)));
+            end
+        end
+    endtask
+
+    function automatic void report_losses();
+        for (int k = 0; k < PORTS; k++) begin
+            $display("port %0d: %0d slots delivered, %0d lost across the reset (bound %0d), %0d beats discarded at the switch, %0d link restarts",
+                     k, delivered[k], lost[k], loss_bound(), beats_discarded[k], restarts_seen[k]);
+        end
+    endfunction
+
+    function automatic void check_fresh_credits(int k);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (fresh_credits[k][lane] != STAGING_DEPTH) begin
+                mismatch($sformatf("port %0d lane %0d: %0d staging credits after the reset, expected %0d",
+                                   k, lane, fresh_credits[k][lane], STAGING_DEPTH));
+            end
+        end
+        if (!fresh_in_order[k]) begin
+            mismatch($sformatf("port %0d: staging credits after the reset not lowest lane first", k));
+        end
+        $display("port %0d: staging credits after the reset %0d %0d %0d %0d %0d %0d %0d %0d, %s", k,
+                 fresh_credits[k][0], fresh_credits[k][1], fresh_credits[k][2], fresh_credits[k][3],
+                 fresh_credits[k][4], fresh_credits[k][5], fresh_credits[k][6], fresh_credits[k][7],
+                 fresh_in_order[k] ? "lowest lane first" : "out of order");
+    endfunction
+
+    // Every lane of every port moved again after the event
+    function automatic void expect_no_lane_dead(int unsigned progress [PORTS][LANES]);
+        for (int k = 0; k < PORTS; k++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (delivered_lane[k][lane] == progress[k][lane]) begin
+                    mismatch($sformatf("port %0d lane %0d: nothing delivered in the last phase", k, lane));
+                end
+            end
+        end
+    endfunction
+
+    // ==================================================================
+    // Run selection
+    // ==================================================================
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) begin
+            watchdog_cycles = 60000;
+        end
+        clear_state();
+        build_crc_table();
+        check_vectors();
+        case (test_name)
+            "workload":      run_workload();
+            "one_lane":      run_one_lane();
+            "paced":         run_paced();
+            "crc_error":     run_crc_error();
+            "replay_errors": run_replay_errors();
+            "link_reset":    run_link_reset();
+            "ring_reset":    run_ring_reset();
+            "switch_reset":  run_switch_reset();
+            "latency":       run_latency();
+            "registers":     run_registers();
+            default:         mismatch($sformatf("no run named %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
