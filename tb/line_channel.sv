@@ -21,8 +21,9 @@ module line_channel
     output logic [255:0] rx_data
 );
 
-    localparam int DEST  = SOURCE ^ 1;
-    localparam int DEPTH = 1024;
+    localparam int DEST         = SOURCE ^ 1;
+    localparam int DEPTH        = 1024;
+    localparam int RESTART_TAIL = 1;
 
     // ==================================================================
     // Delay line
@@ -62,6 +63,7 @@ module line_channel
     bit           have_credit         = 1'b0;
     logic [11:0]  last_credit         [LANES];
     string        held_complaint;
+    int unsigned  complaint_flits     = 0;
     bit           lane_seen           [LANES];
     int unsigned  lane_last_seq       [LANES];
 
@@ -212,12 +214,18 @@ module line_channel
         is_new    = 1'b0;
         is_replay = 1'b0;
 
-        // A flit finished across a restart may carry fresh fields, so a
-        // step back counts only if no init flit follows
+        // Up to two flits finished across a restart may carry fresh fields,
+        // so a step back counts only if the flit after it is no init flit
         if (held_complaint != "" && t_kind(t) != KIND_INIT) begin
-            mismatch(held_complaint);
+            complaint_flits++;
+            if (complaint_flits > RESTART_TAIL) begin
+                mismatch(held_complaint);
+                held_complaint = "";
+            end
         end
-        held_complaint = "";
+        if (t_kind(t) == KIND_INIT) begin
+            held_complaint = "";
+        end
 
         if (t_kind(t) == KIND_INIT) begin
             flits_init[SOURCE]++;
@@ -234,14 +242,16 @@ module line_channel
 
         // Cumulative fields never go back between restarts
         if (t_ack_valid(t)) begin
-            if (have_ack && newer8(last_ack, t_ack(t))) begin
+            if (have_ack && newer8(last_ack, t_ack(t)) && held_complaint == "") begin
+                complaint_flits = 0;
                 held_complaint = $sformatf("line %0d: ack went back from %0d to %0d", SOURCE, last_ack, t_ack(t));
             end
             have_ack = 1'b1;
             last_ack = t_ack(t);
         end
         for (int lane = 0; lane < LANES; lane++) begin
-            if (have_credit && newer12(last_credit[lane], t_credit(t, lane))) begin
+            if (have_credit && newer12(last_credit[lane], t_credit(t, lane)) && held_complaint == "") begin
+                complaint_flits = 0;
                 held_complaint = $sformatf("line %0d lane %0d: relayed credit count went back from %0d to %0d",
                                            SOURCE, lane, last_credit[lane], t_credit(t, lane));
             end

@@ -158,8 +158,12 @@ module ring_master
         collect(tag, sent_cycle, found, answer, answer_cycle, wait_limit);
         own_slot = found && answer_cycle == sent_cycle + SLOT_DELAY;
         link_accesses += (found && !own_slot) ? 1 : 0;
-        if (found && (answer[46:40] != 7'(address))) begin
-            mismatch($sformatf("ring: answer for address 0x%02h carries %s", address, describe(answer)));
+
+        // Tag, port and address of the request, cluster 0, reserved 0, and
+        // data 0 in an error response
+        if (found && (answer[52:32] != {3'd0, 3'(port), 7'(address), 8'd0} ||
+                      (answer[55:54] == ERROR && answer[31:0] != '0))) begin
+            mismatch($sformatf("ring: answer to port %0d address 0x%02h carries %s", port, address, describe(answer)));
         end
     endtask
 
