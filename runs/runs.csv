@@ -3,3 +3,8 @@ link_port_synth_1,link_port,synthesis,,,,,,13727.0,link_port_synth_1.rst
 link_port_floorplan_1,link_port,floorplan,,,,,,,link_port_floorplan_1.rst
 link_port_place_1,link_port,detailed placement,-241.0,-55162.6,-5.8,,,14777.8,link_port_place_1.rst
 link_port_place_2,link_port,detailed placement,-0.4,-1.4,-5.8,,,14783.0,link_port_place_1.rst
+link_cluster_floorplan_1,link_cluster,floorplan,,,,,,,link_cluster_floorplan_1.rst
+link_cluster_place_1,link_cluster,global placement,,,,,,,link_cluster_place_1.rst
+link_cluster_place_2,link_cluster,detailed placement,-171.6,-1732.4,,,,241395,link_cluster_place_2.rst
+link_cluster_place_3,link_cluster,detailed placement,-62.4,-539.5,-6.5,,,241554,link_cluster_place_2.rst
+link_cluster_timing_3,link_cluster,detailed placement (repaired partition views),1.1,0.0,-6.5,,,241554,link_cluster_place_2.rst
