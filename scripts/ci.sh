@@ -35,7 +35,8 @@ step place_port    make gp-link_port
 step early_port    make early-link_port
 step floorplan     make check-floorplan
 
-# Top synthesis and its constraints
+# Top synthesis on views of the globally placed partition
+step views_port    make abstract-link_port ABSTRACT_FROM=3_3_place_gp
 step synth_top     make synth-link_cluster
 step early_top     make early-link_cluster
 
