@@ -8,3 +8,4 @@ link_cluster_place_1,link_cluster,global placement,,,,,,,link_cluster_place_1.rs
 link_cluster_place_2,link_cluster,detailed placement,-171.6,-1732.4,,,,241395,link_cluster_place_2.rst
 link_cluster_place_3,link_cluster,detailed placement,-62.4,-539.5,-6.5,,,241554,link_cluster_place_2.rst
 link_cluster_timing_3,link_cluster,detailed placement (repaired partition views),1.1,0.0,-6.5,,,241554,link_cluster_place_2.rst
+link_port_place_3,link_port,detailed placement,0.1,0.0,-6.3,,,14708.1,link_port_place_3.rst
