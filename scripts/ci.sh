@@ -29,6 +29,7 @@ step() {
 
 # Function and lock
 step function      make function
+step xprop         make check-xprop
 
 # Partition through global placement
 step place_port    make gp-link_port
@@ -39,6 +40,7 @@ step floorplan     make check-floorplan
 step views_port    make abstract-link_port ABSTRACT_FROM=3_3_place_gp
 step synth_top     make synth-link_cluster
 step early_top     make early-link_cluster
+step latency       make check-latency
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
