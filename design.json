@@ -73,7 +73,8 @@
       "+test=ring_reset",
       "+test=switch_reset",
       "+test=latency",
-      "+test=registers"
+      "+test=registers",
+      "+test=holds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1207,7 +1207,7 @@ sends can lose up to two slots (section 5.7).
 ===============
 
 The self-checking testbench of ``link_cluster`` is written from this
-specification by an engineer other than the author of the RTL. It loops the
+specification, independently of the RTL. It loops the
 line side of each port to a partner port through a channel model with delay,
 FEC pacing of ``line_tx_ready`` and error injection. It drives the eight switch
 ports with a switch model that grants credits as it drains, and it checks the
@@ -1231,8 +1231,7 @@ Run                 Content and check
 ``crc_error``       one corrupted flit in full traffic. The rate must return
                     to full within two round trips.
 ``replay_errors``   repeated errors and lost acknowledges during long replays,
-                    a NAK during a replay, an acknowledge and a NAK in one
-                    trailer
+                    and the timeout path
 ``link_reset``      ``link_rst_n`` in mid-traffic while the channels hold
                     flits, then a switch beat and a ring access in the first
                     cycle after the reset ends
@@ -1243,9 +1242,17 @@ Run                 Content and check
 ``latency``         switch-side loopback on every port through ``CONTROL``.
                     Every port must show the same delay of 7 cycles.
 ``registers``       reset value, access type and width of every register,
-                    unlisted addresses, a write to a counter as it counts, and
-                    a second access while the bridge is busy
+                    unlisted addresses, and a second access while the bridge
+                    is busy
+``holds``           long ``line_tx_ready`` holds, a staging lane filled to 16
+                    beats across a switch reset, repeated NAKs for one error
+                    while a replay runs, and a bounded burst held in the pool
+                    by the loopback (about 58 slots) and then released in
+                    order
 ==================  ===========================================================
+
+A ring write to a counter in the cycle in which it counts, and a
+``LANES`` other than 8, are not exercised by any run yet.
 
 Two Murphi models check the replay, ordering and initialization rules before
 the RTL of the replay, checker and pool units is written. ``link_message``

@@ -51,6 +51,7 @@ package bench_pkg;
     int unsigned one_way_delay  = 128;
     bit          paced          [PORTS];
     int unsigned tx_interval    = 1;
+    int unsigned tx_burst       = 1;
     int unsigned rx_depth       [PORTS][LANES];
     bit [7:0]    tx_lanes       [PORTS];
     bit          tx_enable      [PORTS];
@@ -59,6 +60,13 @@ package bench_pkg;
     int unsigned probe_cycle    = 32'hFFFF_FFFF;
     int unsigned replay_timeout [PORTS];
     bit          measure_stall  = 1'b0;
+
+    // Switch beats of each lane: count to stop at, spacing in cycles
+    int unsigned tx_stop        [PORTS][LANES];
+    int unsigned tx_spacing     [PORTS][LANES];
+
+    // Line ready held low for the first cycles of every 64
+    int unsigned ready_hold     [PORTS];
 
     // Link reset as the bench drives it; nothing from the design is judged
     // until the first resets have been held long enough to act
@@ -384,6 +392,7 @@ package bench_pkg;
 
     // Indexed by the transmitting port
     int unsigned flits_new         [PORTS];
+    int unsigned slots_new         [PORTS];
     int unsigned flits_replayed    [PORTS];
     int unsigned flits_idle        [PORTS];
     int unsigned flits_init        [PORTS];
@@ -406,6 +415,7 @@ package bench_pkg;
     logic [7:0]  ack_delivered     [PORTS];
     int unsigned nak_cycle         [PORTS][256];
     int unsigned naks_delivered    [PORTS];
+    int unsigned data_landed       [PORTS];
 
     // Injection requests and results, indexed by the transmitting port
     int          inject_mode       [PORTS];
@@ -434,6 +444,9 @@ package bench_pkg;
         switch_reset                                  = '{default: 0};
         loopback                                      = '{default: 0};
         replay_timeout                                = '{default: 0};
+        foreach (tx_stop[i]) tx_stop[i]               = '{default: 32'hFFFF_FFFF};
+        foreach (tx_spacing[i]) tx_spacing[i]         = '{default: 0};
+        ready_hold                                    = '{default: 0};
         foreach (tx_seq[i]) tx_seq[i]                 = '{default: 0};
         foreach (sent_cycle[i, j]) sent_cycle[i][j]   = '{default: 0};
         foreach (rx_next[i]) rx_next[i]               = '{default: 0};
@@ -451,6 +464,7 @@ package bench_pkg;
         latency_count                                 = '{default: 0};
         probes_left                                   = '{default: 0};
         flits_new                                     = '{default: 0};
+        slots_new                                     = '{default: 0};
         flits_replayed                                = '{default: 0};
         flits_idle                                    = '{default: 0};
         flits_init                                    = '{default: 0};
@@ -468,6 +482,8 @@ package bench_pkg;
         ack_delivered                                 = '{default: 0};
         foreach (nak_cycle[i]) nak_cycle[i]           = '{default: 0};
         injected                                      = '{default: 0};
+        naks_delivered                                = '{default: 0};
+        data_landed                                   = '{default: 0};
         quiet_until                                   = '{default: 0};
         inject_mode                                   = '{default: 0};
         inject_after                                  = '{default: 0};

@@ -196,8 +196,11 @@ module line_channel
         last_send[seq] = cycle;
     endfunction
 
+    // Only forward: the acknowledge has passed the replay position and
+    // reaches at least to seq
     function automatic bit acked_through(logic [7:0] seq);
-        if (!ack_known[SOURCE] || distance(next_new, ack_delivered[SOURCE]) > WINDOW) begin
+        if (!ack_known[SOURCE] || distance(next_new, ack_delivered[SOURCE]) > WINDOW ||
+            distance(ack_delivered[SOURCE], replay_expect) > WINDOW) begin
             return 1'b0;
         end
         return distance(ack_delivered[SOURCE], replay_expect) >= distance(seq, replay_expect);
@@ -287,6 +290,7 @@ module line_channel
             is_new        = 1'b1;
             valid_count   = check_slots(t, 1'b1);
             flits_new[SOURCE]++;
+            slots_new[SOURCE] += valid_count;
             if (measure_stall && valid_count < SLOTS) begin
                 stall_flits[SOURCE]++;
             end
@@ -493,18 +497,24 @@ module line_channel
                     nak_cycle[DEST][t_nak(delay_data[read_index])] = cycle;
                     naks_delivered[DEST]++;
                 end
+                if (t_kind(delay_data[read_index]) == KIND_DATA) begin
+                    data_landed[DEST]++;
+                end
             end
         end
         write_index = (write_index + 1) % DEPTH;
 
         // ==============================================================
-        // FEC pacing: 200 of every 256 cycles
+        // FEC pacing: 200 of every 256 cycles, or long holds
         // ==============================================================
 
         if (paced[SOURCE]) begin
             pace_credit += 200;
             tx_ready    <= pace_credit >= 256;
             pace_credit  = (pace_credit >= 256) ? pace_credit - 256 : pace_credit;
+        end
+        else if (ready_hold[SOURCE] != 0) begin
+            tx_ready <= cycle % 64 >= ready_hold[SOURCE];
         end
         else begin
             tx_ready <= 1'b1;

@@ -430,9 +430,15 @@ module link_cluster_tb;
                                port, slowest));
         end
 
-        // A beat every third cycle leaves most slots of every flit empty
+        // A beat every third cycle leaves most slots of every flit empty.
+        // Bursts of 8 beats every 32 cycles then fill only the first slots
+        // of every other flit, for long enough that a pool which lost the
+        // empty slots of accepted flits would run dry.
         tx_interval = 3;
-        wait_cycles(2000);
+        wait_cycles(1500);
+        tx_interval = 32;
+        tx_burst    = 8;
+        wait_cycles(4200);
         finish_traffic();
         expect_no_restarts();
     endtask
@@ -989,6 +995,244 @@ module link_cluster_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Holds on port 0 and its partner
+    // ------------------------------------------------------------------
+
+    // Port 0's switch buffer for the partner's burst: a few slots of lane 0
+    // spread through many of lane 7, within the pool bound with a flit landing
+    localparam int BURST_LOW  = 6;
+    localparam int BURST_HIGH = 36;
+    localparam int NAK_SPAN   = 64;
+
+    bit release_done = 1'b0;
+
+    task automatic run_holds();
+        configure(240, 1'b0, 256, 8'h00);
+        tx_lanes[0] = 8'hFF;
+        tx_lanes[1] = 8'h81;
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_depth[0][lane] = 0;
+        end
+        rx_depth[0][0]   = BURST_LOW;
+        rx_depth[0][7]   = BURST_HIGH;
+        tx_spacing[1][0] = 8;
+        bring_up();
+
+        hold_line_ready();
+        wrap_staging();
+        repeated_naks();
+        hold_drain(1'b0);
+        hold_drain(1'b1);
+
+        finish_traffic();
+        report_losses();
+        for (int k = 0; k < PORTS; k++) begin
+            automatic int expected = (k < 2) ? 1 : 0;
+            if (restarts_seen[k] != expected) begin
+                mismatch($sformatf("port %0d: %0d link restarts, expected %0d", k, restarts_seen[k], expected));
+            end
+        end
+        expect_counter(0, RESTARTS, 1, "RESTARTS");
+        expect_counter(1, NAKS_SENT, naks_flagged[1], "NAKS_SENT");
+        expect_counter(0, TX_REPLAYED, flits_replayed[0], "TX_REPLAYED");
+    endtask
+
+    task automatic wait_until_delivered(int target, int source, int unsigned limit);
+        bit done;
+        int unsigned start;
+        start = cycle;
+        do begin
+            @(posedge link_clk);
+            done = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                done = done && rx_next[target][lane] == tx_seq[source][lane];
+            end
+        end while (!done && cycle - start < limit);
+        if (!done) begin
+            mismatch($sformatf("port %0d: slots from port %0d still missing after %0d cycles", target, source, limit));
+        end
+    endtask
+
+    // Ready low for 3, then 20 cycles of every 64, so that the output
+    // buffer of line 0 fills up and issue has to stop
+    task automatic hold_line_ready();
+        int unsigned start_count;
+        start_count  = delivered[1];
+        tx_enable[0] = 1'b1;
+        foreach (ready_hold[k]) begin
+            ready_hold[k] = (k == 0) ? 3 : 0;
+        end
+        wait_cycles(640);
+        ready_hold[0] = 20;
+        wait_cycles(640);
+        ready_hold[0] = 0;
+        $display("port 1: %0d slots delivered while line 0 was held", delivered[1] - start_count);
+        if (delivered[1] - start_count < 400) begin
+            mismatch($sformatf("port 1: %0d slots in 1280 cycles of held line ready", delivered[1] - start_count));
+        end
+    endtask
+
+    // Every staging queue of port 0 stops with bit 4 of its write count set
+    // and drains, then switch 0 resets: each lane must get its 16 credits
+    task automatic wrap_staging();
+        bit          reached;
+        int unsigned start;
+        for (int lane = 0; lane < LANES; lane++) begin
+            tx_stop[0][lane] = tx_seq[0][lane] + (24 - tx_seq[0][lane] % 32 + 32) % 32;
+        end
+        start = cycle;
+        do begin
+            @(posedge link_clk);
+            reached = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                reached = reached && tx_seq[0][lane] == tx_stop[0][lane];
+            end
+        end while (!reached && cycle - start < 2000);
+        wait_until_delivered(1, 0, 2000);
+        $display("port 0: staging write counts %0d %0d %0d %0d %0d %0d %0d %0d, switch reset at cycle %0d",
+                 tx_seq[0][0], tx_seq[0][1], tx_seq[0][2], tx_seq[0][3],
+                 tx_seq[0][4], tx_seq[0][5], tx_seq[0][6], tx_seq[0][7], cycle);
+
+        note_event(0);
+        note_event(1);
+        switch_reset[0] = 1'b1;
+        wait_cycles(40);
+        switch_reset[0] = 1'b0;
+        wait_links_up(4 * one_way_delay + 400);
+        wait_cycles(100);
+        check_fresh_credits(0);
+        tx_stop[0] = '{default: 32'hFFFF_FFFF};
+    endtask
+
+    // With the partner's NAK span short and the round trip long, port 1
+    // asks again for the corrupted flit while port 0 replays from it
+    task automatic repeated_naks();
+        int unsigned naks_before;
+        int unsigned replays_before;
+        u_ring.must_write(1, REPLAY_TIMEOUT, NAK_SPAN);
+        replay_timeout[1] = NAK_SPAN;
+        wait_cycles(300);
+        naks_before    = naks_flagged[1];
+        replays_before = replays_started[0];
+
+        inject_mode[0]  = INJECT_DATA;
+        inject_beat[0]  = 6;
+        inject_bit[0]   = 33;
+        inject_after[0] = cycle;
+        inject_left[0]  = 1;
+        wait (injected[0] == 1);
+        $display("line 0: seq %0d corrupted at cycle %0d", inject_seq[0], inject_cycle[0]);
+        wait_cycles(6 * one_way_delay);
+
+        $display("port 1: %0d NAKs for one error, port 0: %0d replays", naks_flagged[1] - naks_before,
+                 replays_started[0] - replays_before);
+        if (naks_flagged[1] - naks_before < 2) begin
+            mismatch($sformatf("port 1: %0d NAKs for one error with a NAK span of %0d cycles, expected repeats",
+                               naks_flagged[1] - naks_before, NAK_SPAN));
+        end
+        if (replays_started[0] - replays_before != 1) begin
+            mismatch($sformatf("line 0: %0d replays for one error, the repeated NAKs must be ignored",
+                               replays_started[0] - replays_before));
+        end
+        u_ring.must_write(1, REPLAY_TIMEOUT, 32'd1024);
+        replay_timeout[1] = 1024;
+        tx_enable[0] = 1'b0;
+        wait_until_delivered(1, 0, 4 * one_way_delay + 800);
+    endtask
+
+    // The partner sends its burst before the loopback holds port 0's
+    // drain, and the burst lands while it is held. Released after the
+    // whole burst, the pool count is read first; released after its first
+    // flit, later lane 0 slots overtake a backlog of lane 7.
+    task automatic hold_drain(bit mid_burst);
+        int unsigned slots_before;
+        int unsigned flits_before;
+        int unsigned landed_before;
+        int unsigned delivered_before;
+        int unsigned low_before;
+        int unsigned high_before;
+        int unsigned flits;
+        int unsigned start;
+        logic [31:0] status;
+
+        wait_until_delivered(0, 1, 4 * one_way_delay + 800);
+        wait_cycles(100);
+        slots_before     = slots_new[1];
+        flits_before     = flits_new[1];
+        landed_before    = data_landed[0];
+        delivered_before = delivered[0];
+        low_before       = delivered_lane[0][0];
+        high_before      = delivered_lane[0][7];
+        tx_stop[1][0]    = tx_seq[1][0] + BURST_LOW;
+        tx_stop[1][7]    = tx_seq[1][7] + BURST_HIGH;
+        tx_enable[1]     = 1'b1;
+
+        start = cycle;
+        while (slots_new[1] != slots_before + BURST_LOW + BURST_HIGH && cycle - start < 1000) begin
+            @(posedge link_clk);
+        end
+        flits = flits_new[1] - flits_before;
+        u_ring.must_write(0, CONTROL, 32'h1);
+        loopback[0] = 1'b1;
+        $display("port 1: burst of %0d slots in %0d flits, drain of port 0 held at cycle %0d",
+                 slots_new[1] - slots_before, flits, cycle);
+        if (slots_new[1] != slots_before + BURST_LOW + BURST_HIGH || data_landed[0] != landed_before) begin
+            mismatch("port 0: the burst was not sent in full before the drain hold");
+        end
+
+        if (!mid_burst) begin
+            while (data_landed[0] != landed_before + flits && cycle - start < 2000) begin
+                @(posedge link_clk);
+            end
+            wait_cycles(40);
+            u_ring.must_read(0, RX_STATUS, status);
+            $display("port 0: %0d pool slots in use with the drain held", status[23:16]);
+            if (status[23:16] < BURST_LOW + BURST_HIGH || status[23:16] > BURST_LOW + BURST_HIGH + SLOTS + 2) begin
+                mismatch($sformatf("port 0: %0d pool slots in use with %0d slots held, expected %0d to %0d",
+                                   status[23:16], BURST_LOW + BURST_HIGH, BURST_LOW + BURST_HIGH,
+                                   BURST_LOW + BURST_HIGH + SLOTS + 2));
+            end
+            if (delivered[0] != delivered_before) begin
+                mismatch($sformatf("port 0: %0d slots drained while the loopback was set", delivered[0] - delivered_before));
+            end
+            u_ring.must_write(0, CONTROL, 32'h0);
+            loopback[0] = 1'b0;
+        end
+        else begin
+            while (data_landed[0] == landed_before && cycle - start < 2000) begin
+                @(posedge link_clk);
+            end
+            release_done = 1'b0;
+            fork
+                begin
+                    u_ring.must_write(0, CONTROL, 32'h0);
+                    release_done = 1'b1;
+                end
+            join_none
+            while (delivered_lane[0][0] != low_before + BURST_LOW && cycle - start < 2000) begin
+                @(posedge link_clk);
+            end
+            $display("port 0: lane 0 done with %0d of %0d lane 7 slots still in the pool",
+                     high_before + BURST_HIGH - delivered_lane[0][7], BURST_HIGH);
+            if (delivered_lane[0][7] >= high_before + BURST_HIGH) begin
+                mismatch("port 0: lane 0 never overtook a backlog of lane 7 after the drain hold");
+            end
+            while (!release_done) begin
+                @(posedge link_clk);
+            end
+            loopback[0] = 1'b0;
+        end
+
+        wait_until_delivered(0, 1, 1000);
+        tx_enable[1] = 1'b0;
+        u_ring.must_read(0, RX_STATUS, status);
+        if (status[23:16] > SLOTS + 2) begin
+            mismatch($sformatf("port 0: %0d pool slots in use after the burst drained, at most %0d expected",
+                               status[23:16], SLOTS + 2));
+        end
+    endtask
+
     localparam int WRITABLE = 9;
     localparam int writable [WRITABLE] = '{CONTROL, REPLAY_TIMEOUT, TX_FLITS, TX_REPLAYED, RX_FLITS,
                                            RX_ERRORS, NAKS_SENT, RESTARTS, SCRATCH};
@@ -1132,6 +1376,7 @@ module link_cluster_tb;
             "switch_reset":  run_switch_reset();
             "latency":       run_latency();
             "registers":     run_registers();
+            "holds":         run_holds();
             default:         mismatch($sformatf("no run named %s", test_name));
         endcase
         finish_run();

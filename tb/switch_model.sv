@@ -32,6 +32,7 @@ module switch_model
     int unsigned tx_sent_since_up [LANES];
     int unsigned rx_outstanding   [LANES];
     int unsigned rx_owed          [LANES];
+    int unsigned lane_sent_cycle  [LANES];
     int unsigned tx_pointer       = 0;
     int unsigned grant_pointer    = 0;
     bit          link_was_up      = 1'b0;
@@ -54,6 +55,7 @@ module switch_model
         tx_sent_since_up = '{default: 0};
         rx_outstanding   = '{default: 0};
         rx_owed          = '{default: 0};
+        lane_sent_cycle  = '{default: 0};
     end
 
     // A loopback beat comes back unchanged, in order, on its own port
@@ -203,11 +205,13 @@ module switch_model
             tx_lane  <= 3'(PORT);
             tx_data  <= make_slot(PORT, PORT, 0, PROBE_MARK);
         end
-        else if (link_up && tx_enable[PORT] && cycle % tx_interval == 0) begin
+        else if (link_up && tx_enable[PORT] && cycle % tx_interval < tx_burst) begin
             chosen = -1;
             for (int step_index = 0; step_index < LANES; step_index++) begin
                 lane = (tx_pointer + step_index) % LANES;
-                if (chosen < 0 && tx_lanes[PORT][lane] && tx_credits[lane] > 0) begin
+                if (chosen < 0 && tx_lanes[PORT][lane] && tx_credits[lane] > 0 &&
+                    (loopback[PORT] || tx_seq[PORT][lane] < tx_stop[PORT][lane]) &&
+                    cycle - lane_sent_cycle[lane] >= tx_spacing[PORT][lane]) begin
                     chosen = lane;
                 end
             end
@@ -215,6 +219,7 @@ module switch_model
                 tx_credits[chosen]--;
                 tx_sent_since_up[chosen]++;
                 tx_pointer = (chosen + 1) % LANES;
+                lane_sent_cycle[chosen] = cycle;
                 tx_valid <= 1'b1;
                 tx_lane  <= 3'(chosen);
                 if (loopback[PORT]) begin
