@@ -689,20 +689,28 @@ three cycles in, one in the partition, three out.
 8.1 Partition floorplan
 -----------------------
 
-``link_port`` is a rectangle of about 200 x 115 um (core) at 52% starting
+``link_port`` is a rectangle of 220.1 x 126.6 um (core) at 52% starting
 utilization. Utilization is standard-cell plus macro area over core area. The
-following table gives the area that sets the size. The cell area rests on an
-assumed 0.16 um² a cell, so the first synthesis corrects it and the size with
-it.
+plan's estimate of about 25,000 cells and 200 x 115 um is corrected here by the
+first synthesis at 8 lanes, which gave 46,773 cells (7,450 flops). Most of the
+excess is independent of the lane count: the two 256-bit CRC trees, the pool's
+free map and slot records, the flit builder's issue pipeline and output buffer,
+and the 32 send stamps of the replay window. At 6 lanes the same synthesis
+gives 44,329 cells, still 1.8 times the estimate, so ``LANES`` stays at 8. The
+core size is computed by the flow from the synthesized area, with flops counted
+at their scan-flop area.
+
+The following table gives the area that sets the size (flow run
+link_port_place_3).
 
 ======================  ======  ==========  ==============================
 Content                 Count   Area (um²)  Basis
 ======================  ======  ==========  ==============================
-standard cells          25,000  4,100       0.16 um² a cell
+standard cells          46,773  6,840       first synthesis, scan flops
 ``fakeram_256x128``     4       5,620       16.72 x 84.0 um
 ``fakeregfile_128x64``  8       2,250       8.36 x 33.6 um
-total                           11,970
-core                            23,000      total / 0.52, 200 x 115 um
+total                           14,710
+core                            27,870      220.1 x 126.6 um, 52.8% placed
 ======================  ======  ==========  ==============================
 
 The floorplan is described in R0, as placed in the left column. The line edge
@@ -761,28 +769,31 @@ lines up through the channels.
 8.2 Cluster floorplan
 ---------------------
 
-``link_cluster`` is about 580 x 500 um. Its width is two partitions and the
-spine (200 + 180 + 200 um). Its height is four partitions, three channels of
-10 um and 5 um at the north and south edges (4 x 115 + 3 x 10 + 2 x 5 um).
-Channels may grow to 12 um at most. The spine width of 180 um is set by the
-south-edge pins (section 8.3) and is confirmed by the bus plan.
+``link_cluster`` is 632.3 x 563.0 um (flow run link_cluster_place_3). Its
+width is two partition outlines of 224.0 um and a spine of 180 um, and its
+height four partition outlines of 130.7 um with channels of at most 12 um. The
+plan's 580 x 500 um grew with the partition. The spine width of 180 um is set
+by the south-edge pins (section 8.3): 4,384 pins on two of every three M5 and
+M7 tracks. The bus plan confirms it.
 
 Ports 0 to 3 form the left column from south to north, and ports 4 to 7 the
 right column from north to south. The following table gives the placement,
 with the lower-left corner of each partition outline in um.
 
-=============  ======  ===========  ==========
+=============  ======  ===========  ================
 Instance       Column  Orientation  Corner
-=============  ======  ===========  ==========
-``u_port0``    left    R0           (0, 5)
-``u_port1``    left    R0           (0, 130)
-``u_port2``    left    R0           (0, 255)
-``u_port3``    left    R0           (0, 380)
-``u_port4``    right   MY           (380, 380)
-``u_port5``    right   MY           (380, 255)
-``u_port6``    right   MY           (380, 130)
-``u_port7``    right   MY           (380, 5)
-=============  ======  ===========  ==========
+=============  ======  ===========  ================
+``u_port0``    left    R0           (2.16, 4.99)
+``u_port1``    left    R0           (2.16, 145.73)
+``u_port2``    left    R0           (2.16, 286.46)
+``u_port3``    left    R0           (2.16, 427.01)
+``u_port4``    right   MY           (406.13, 427.01)
+``u_port5``    right   MY           (406.13, 286.46)
+``u_port6``    right   MY           (406.13, 145.73)
+``u_port7``    right   MY           (406.13, 4.99)
+=============  ======  ===========  ================
+
+The channels between partitions are 10.06 um.
 
 The line ports leave the die at the outer edge of each partition, ports 0 to 3
 on the west edge and ports 4 to 7 on the east edge, at the heights of the
