@@ -74,7 +74,8 @@
       "+test=switch_reset",
       "+test=latency",
       "+test=registers",
-      "+test=holds"
+      "+test=holds",
+      "+test=startup"
     ]
   },
   "spec": "doc/specification.rst",

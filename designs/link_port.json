@@ -63,7 +63,8 @@
       "+test=switch_reset",
       "+test=latency",
       "+test=registers",
-      "+test=holds"
+      "+test=holds",
+      "+test=startup"
     ]
   },
   "spec": "doc/specification.rst",

@@ -443,7 +443,8 @@ Address  Name                Type  Reset   Contents
 0x06     ``RX_FLITS``        rw    0       data flits accepted with the
                                            expected number
 0x07     ``RX_ERRORS``       rw    0       flits with bad CRC or kind 3, in
-                                           any link state
+                                           any link state outside a quiet
+                                           time
 0x08     ``NAKS_SENT``       rw    0       trailers sent with the NAK flag
 0x09     ``RESTARTS``        rw    0       link restarts, not counting resets
 0x0A     ``SCRATCH``         rw    0       32 bits with no function
@@ -500,7 +501,18 @@ cycle t + 5         ``line<k>_tx_valid`` high with ``line<k>_tx_start`` on beat
 cycle t + 8         partition port flop first shows ``sw_rx_ready``, and
                     ``sw<k>_tx_ready`` high at the top
 cycle t + 13        first staging credit at the top, at the earliest
+t+4 to t+3+T        cycles of the quiet time, with T the value of
+                    ``REPLAY_TIMEOUT``
+edge t+4+T          first line beat whose flit can be taken, if it is the
+                    trailer
 ==================  ==========================================================
+
+A flit whose trailer is sampled up to edge t+3+T is freed unread. When both
+ends of a line are reset together, each takes the other's init flit just
+after its quiet time and then waits for the other's init flit with
+``init_rx`` set. Both ends are up T + D/2 + 24 cycles after edge t, with D
+the channel round trip. At the reset value of T this is 1,176 cycles for a
+256-cycle round trip and 1,303 cycles for a 510-cycle round trip.
 
 A switch beat driven in the first cycles after ``link_rst_n`` rises, up to
 cycle t + 3, is discarded, earns no credit and is never delivered. The switch
@@ -550,7 +562,9 @@ cluster after the reset.
 A switch reset is seen at the ports as a fall of ``sw<k>_rx_ready`` with the
 timing of section 4.2. The first switch beat that the partition accepts after
 it is one sent against the first staging credit of the restart, which appears
-at the top in cycle g + 8 at the earliest.
+at the top in cycle g + 8 at the earliest. The restart in cycle 4 starts a
+quiet time in cycles 5 to 4 + T, with T the value of ``REPLAY_TIMEOUT``, and
+the link comes up again only after it.
 
 8 Requests that meet
 ====================
@@ -570,7 +584,7 @@ address or resource, or says that the order is free.
        changes
      - Order free. The read returns the value from just before or just after
        the change.
-   * - Ring write to ``REPLAY_TIMEOUT`` while a timeout runs
+   * - Ring write to ``REPLAY_TIMEOUT`` while a timeout or a quiet time runs
      - Intervals that start after the write use the new value. Whether the
        running interval uses the old or the new value is free.
    * - Ring write to ``CONTROL`` bit 0 while beats arrive

@@ -395,6 +395,11 @@ receiver frees it.
 A replayed flit keeps its payload beats, slot map and sequence number. Its
 kind, acknowledge, NAK, credit fields and CRC are built afresh.
 
+A replayed flit that is corrupted again on the line is recovered only by the
+timeout. The NAK that the far receiver requests for it asks for the number
+that the latest replay started from, and is ignored while that flit is in the
+window.
+
 5.4 Receiver
 ------------
 
@@ -414,7 +419,8 @@ A flit with good CRC, taken while the link is up:
 
 A flit with bad CRC, or a kind of 3, has all its slots freed and requests a
 NAK for the expected number while the link is up. Its fields are not taken.
-Such a flit counts in ``RX_ERRORS`` in every link state.
+Such a flit counts in ``RX_ERRORS`` in every link state, but not during a
+quiet time (section 5.5).
 
 A flit that finds no free pool slot for one of its beats is rejected in the
 same way as a flit with bad CRC, and requests a NAK while the link is up, but
@@ -443,7 +449,7 @@ expected is discarded.
 After reset and after every restart, the link is down. The port sends init
 flits, with ``init_rx`` set once it has received an init flit since the
 reset or restart. While the link is down the receiver takes nothing but init
-flits with good CRC.
+flits with good CRC, and during a quiet time it takes no flit at all.
 
 * Receiving an init flit with good CRC sets ``init_rx``, sets the expected
   number to 0 and sets the far credit counts and the transmitter's sent
@@ -458,6 +464,27 @@ flits with good CRC.
   ignored.
 * A fall of ``sw_rx_ready`` restarts the link with ``init_rx`` clear, also
   while the link is down (section 5.6).
+
+A reset, and a restart with ``init_rx`` clear, start a quiet time of
+``REPLAY_TIMEOUT`` cycles, counted from the cycle after the last cycle of the
+reset or from the cycle after the restart. A flit whose trailer is taken
+during the quiet time has all its slots freed as if the link were down. None
+of its fields is taken, an init flit included. It requests no NAK and does
+not count in ``RX_ERRORS``. The transmitter sends init flits meanwhile.
+
+The quiet time is needed because a port that has lost its state cannot tell
+an init flit with ``init_rx`` set that the far end sent before the reset from
+a new one. Taking an old one brings the link up against a far end that is
+about to restart on the port's own init flit, and the two ends can then lose a
+slot silently and use credits that the switch granted before it regranted
+them. The quiet time must outlast every flit that the far end sends before it
+takes the port's first init flit, so ``REPLAY_TIMEOUT`` must exceed the
+channel round trip by at least 64 cycles. The pipelines of the two ports add
+up to about 31 cycles to the round trip when the line is paced, so 64 keeps a
+margin of about 33 cycles. The reset value of 1024 covers the 510-cycle round
+trip of in-rack copper. A restart caused by the far end's init
+flit starts no quiet time, because every flit of the far end's earlier life
+precedes that init flit in the channel.
 
 A restart empties the replay window, sets the next sequence number and the
 expected number to 0, clears the NAK state, sets the far credit counts and the
@@ -506,6 +533,10 @@ list is not empty on ``sw_rx_*`` and frees that slot. It never waits on
 credits, because every slot in the pool already has room in the switch. The
 pool holds only flits that are landing or draining, so its occupancy stays at
 or below 64 slots while the drain runs.
+
+Each lane list keeps its slots in the order in which they were linked. When
+the drain takes the only slot of a lane in the cycle in which a slot is
+linked onto that lane, the linked slot becomes the head of the list.
 
 With ``CONTROL`` bit 0 set the drain waits, so the far port must send no data
 flits while the loopback is set. A looped-back beat wins over a slot that the
@@ -656,7 +687,7 @@ counts sets the written value, and that cycle's count is lost. ``TX_FLITS``
 and ``TX_REPLAYED`` count a flit when its beat 0 is issued, about 8 cycles
 before it reaches the line. ``NAKS_SENT`` counts every trailer built with the
 NAK flag, including a NAK that does not become outstanding. ``RX_ERRORS``
-counts in every link state and ``RESTARTS`` as section 5.5 states.
+counts as section 5.4 states and ``RESTARTS`` as section 5.5 states.
 
 With ``CONTROL`` bit 0 set, each beat that the partition's ``sw_tx`` port
 flops take is sent on ``sw_rx_*`` in the next cycle instead of being staged,
@@ -1167,7 +1198,8 @@ inner ring and the link half of the bridge.
   stations and the flit on each line.
 * No beat sent by a switch before the reset is delivered after it. Flits from
   before the reset that are still in a channel are dropped by the receiver,
-  which takes only init flits until its link is up.
+  which takes no flit during its quiet time and only init flits after it
+  until its link is up (section 5.5).
 * ``CONTROL`` and ``REPLAY_TIMEOUT`` return to their reset values, and every
   counter returns to 0.
 * After the reset every partition returns 16 staging credits for each lane,
@@ -1274,6 +1306,26 @@ and pool cycle by cycle, with all their tables and only the stalls and bypasses
 stated in section 5. Both check ownership of every slot, data, order and
 deadlock at the smallest size at which requests collide, and run by
 ``make model`` outside CI. Each counterexample becomes a testbench run.
+
+To stay within five minutes each, the models leave out the following.
+``link_message`` has one lane, a channel of one flit each way, data from port 0
+only, a window of 2, and one reset of either kind. Its quiet time is abstract
+(at least one round trip), so the 64-cycle margin of section 5.5 is not
+checked there. ``receive_pipeline`` has a pool of 8 slots, flits of two payload
+slots, two lanes, one reset of either kind, and allocates the lowest free slot.
+With any free slot allocated it passes in about 5 minutes with one reset and
+10 minutes with both, which ``make model`` does not run. Neither model has
+credits in the pipeline, the looped beat path, or the loss of section 5.8.
+
+The models found three faults in earlier rules, each kept as a constant that
+restores the old rule and fails. A freshly reset port took a stale init flit
+and came up, and a slot was lost on a live link (fixed by the quiet time of
+section 5.5, ``QUIET_TIME``). The drain and the link walk lost a list head when
+the only slot of a lane was drained in the cycle a slot was linked onto it
+(fixed by the head bypass of section 5.7, ``HEAD_BYPASS``, which the RTL
+already had). Far data landing while the loopback held the drain overflowed the
+pool (the far port must send no data flits while ``CONTROL`` bit 0 is set,
+``FAR_DATA_IN_LOOPBACK``).
 
 Mutants are run from the first landing whose testbench passes, and coverage
 from RTL freeze. A scan shift simulation covers every chain, and a short

@@ -137,12 +137,35 @@ module rx_checker #(
     end
 
     // ------------------------------------------------------------------
+    // Quiet time
+    // ------------------------------------------------------------------
+
+    // After a reset or a fall of sw_rx_ready the channel can still hold
+    // flits of the far end's earlier life, among them an init flit with
+    // init_rx set. No flit is taken until they have passed.
+    reg        quiet;
+    reg [15:0] quiet_age;
+
+    wire [15:0] quiet_age_next = quiet_age + 16'd1;
+
+    always @(posedge clk) begin
+        if (!rst_n || switch_down) begin
+            quiet     <= 1'b1;
+            quiet_age <= 16'd0;
+        end else if (quiet) begin
+            quiet     <= quiet_age_next < replay_timeout;
+            quiet_age <= quiet_age_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Trailer capture
     // ------------------------------------------------------------------
 
     // The CRC tree ends in a flop holding its difference from the received
     // field, and the verdict is taken from it one cycle later.
     reg                 check_valid;
+    reg                 check_quiet;
     reg [31:0]          check_residue;
     reg [1:0]           check_kind;
     reg                 check_init_rx;
@@ -161,6 +184,7 @@ module rx_checker #(
 
     always @(posedge clk) begin
         if (trailer) begin
+            check_quiet    <= quiet;
             check_residue  <= crc_next ^ port_data[255:224];
             check_kind     <= port_data[1:0];
             check_init_rx  <= port_data[2];
@@ -176,9 +200,10 @@ module rx_checker #(
     // ------------------------------------------------------------------
 
     wire       crc_good   = check_residue == 32'd0;
-    wire       flit_error = check_valid & (~crc_good | (check_kind == KIND_RESERVED));
-    wire       flit_good  = check_valid & ~flit_error & ~pool_overflow;
-    wire       flit_bad   = check_valid & ~flit_good;
+    wire       check_live = check_valid & ~check_quiet;
+    wire       flit_error = check_live & (~crc_good | (check_kind == KIND_RESERVED));
+    wire       flit_good  = check_live & ~flit_error & ~pool_overflow;
+    wire       flit_bad   = check_live & ~flit_good;
     wire       kind_data  = check_kind == KIND_DATA;
     wire       kind_flow  = kind_data | (check_kind == KIND_IDLE);
     wire       kind_init  = check_kind == KIND_INIT;

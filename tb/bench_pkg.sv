@@ -68,6 +68,9 @@ package bench_pkg;
     // Line ready held low for the first cycles of every 64
     int unsigned ready_hold     [PORTS];
 
+    // Line ready held low from the next flit boundary on
+    bit          line_stop      [PORTS];
+
     // Link reset as the bench drives it; nothing from the design is judged
     // until the first resets have been held long enough to act
     bit          link_reset_low = 1'b0;
@@ -255,6 +258,9 @@ package bench_pkg;
     int unsigned event_cycle    [PORTS];
     int unsigned event_lost     [PORTS];
 
+    // Slots from this number on may not be lost, whatever the events
+    int unsigned protect_from   [PORTS][LANES];
+
     // One slot whose delivery a run times
     int          watch_port     = -1;
     int          watch_lane     = 0;
@@ -342,6 +348,10 @@ package bench_pkg;
                                    port, lane, expected, seq, missing,
                                    sent_cycle[source][lane][expected % HISTORY]));
             end
+            if (seq - 1 >= protect_from[port][lane]) begin
+                mismatch($sformatf("port %0d lane %0d: expected seq %0d, got seq %0d, losing slots sent after port %0d restarted (from seq %0d on)",
+                                   port, lane, expected, seq, source, protect_from[port][lane]));
+            end
             lost[port]       += missing;
             event_lost[port] += missing;
         end
@@ -367,6 +377,10 @@ package bench_pkg;
                                       sent_cycle[source][lane][(tx_seq[source][lane] - 1) % HISTORY], missing)) begin
                         mismatch($sformatf("port %0d lane %0d: %0d slots sent from port %0d never arrived, first seq %0d",
                                            port, lane, missing, source, rx_next[port][lane]));
+                    end
+                    else if (tx_seq[source][lane] - 1 >= protect_from[port][lane]) begin
+                        mismatch($sformatf("port %0d lane %0d: %0d slots sent from port %0d never arrived, first seq %0d, after the restart from seq %0d on",
+                                           port, lane, missing, source, rx_next[port][lane], protect_from[port][lane]));
                     end
                 end
             end
@@ -400,6 +414,7 @@ package bench_pkg;
     int unsigned naks_flagged      [PORTS];
     int unsigned stall_flits       [PORTS];
     int unsigned restarts_seen     [PORTS];
+    int unsigned init_rx_cycle     [PORTS];
     int unsigned replays_started   [PORTS];
     int unsigned timeout_replays   [PORTS];
     int unsigned replays_in_replay [PORTS];
@@ -409,6 +424,11 @@ package bench_pkg;
     int unsigned quiet_until       [PORTS];
     int unsigned timeout_gap_max   = 0;
     int unsigned timeout_gap_min   = 32'hFFFF_FFFF;
+
+    // Latest restart on a line and the first new slot of each lane after it
+    int unsigned restart_cycle     [PORTS];
+    bit          restart_slot_seen [PORTS][LANES];
+    int unsigned restart_slot      [PORTS][LANES];
 
     // Indexed by the receiving port: trailer fields that arrived intact
     bit          ack_known         [PORTS];
@@ -447,6 +467,8 @@ package bench_pkg;
         foreach (tx_stop[i]) tx_stop[i]               = '{default: 32'hFFFF_FFFF};
         foreach (tx_spacing[i]) tx_spacing[i]         = '{default: 0};
         ready_hold                                    = '{default: 0};
+        line_stop                                     = '{default: 0};
+        foreach (protect_from[i]) protect_from[i]     = '{default: 32'hFFFF_FFFF};
         foreach (tx_seq[i]) tx_seq[i]                 = '{default: 0};
         foreach (sent_cycle[i, j]) sent_cycle[i][j]   = '{default: 0};
         foreach (rx_next[i]) rx_next[i]               = '{default: 0};
@@ -472,6 +494,12 @@ package bench_pkg;
         naks_flagged                                  = '{default: 0};
         stall_flits                                   = '{default: 0};
         restarts_seen                                 = '{default: 0};
+        restart_cycle                                 = '{default: 0};
+        init_rx_cycle                                 = '{default: 0};
+        foreach (restart_slot_seen[i]) begin
+            restart_slot_seen[i] = '{default: 0};
+        end
+        foreach (restart_slot[i]) restart_slot[i]     = '{default: 0};
         replays_started                               = '{default: 0};
         timeout_replays                               = '{default: 0};
         replays_in_replay                             = '{default: 0};

@@ -151,6 +151,10 @@ module line_channel
                     end
                     lane_seen[lane]     = 1'b1;
                     lane_last_seq[lane] = seq;
+                    if (restarts_seen[SOURCE] != 0 && !restart_slot_seen[SOURCE][lane]) begin
+                        restart_slot_seen[SOURCE][lane] = 1'b1;
+                        restart_slot[SOURCE][lane]      = seq;
+                    end
                 end
             end
         end
@@ -232,9 +236,14 @@ module line_channel
 
         if (t_kind(t) == KIND_INIT) begin
             flits_init[SOURCE]++;
+            if (t_init_rx(t)) begin
+                init_rx_cycle[SOURCE] = cycle;
+            end
             if (line_up[SOURCE]) begin
                 restarts_seen[SOURCE]++;
-                restart_init_rx[SOURCE] = t_init_rx(t);
+                restart_cycle[SOURCE]     = cycle;
+                restart_slot_seen[SOURCE] = '{default: 0};
+                restart_init_rx[SOURCE]   = t_init_rx(t);
                 line_up[SOURCE] = 1'b0;
             end
             forget_link();
@@ -505,10 +514,13 @@ module line_channel
         write_index = (write_index + 1) % DEPTH;
 
         // ==============================================================
-        // FEC pacing: 200 of every 256 cycles, or long holds
+        // Stop at a flit boundary, FEC pacing of 200 in 256, or long holds
         // ==============================================================
 
-        if (paced[SOURCE]) begin
+        if (line_stop[SOURCE] && beat_count == 0) begin
+            tx_ready <= 1'b0;
+        end
+        else if (paced[SOURCE]) begin
             pace_credit += 200;
             tx_ready    <= pace_credit >= 256;
             pace_credit  = (pace_credit >= 256) ? pace_credit - 256 : pace_credit;

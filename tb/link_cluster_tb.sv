@@ -204,6 +204,9 @@ module link_cluster_tb;
 
     localparam int POOL_BOUND     = 64;
 
+    // Reset value of REPLAY_TIMEOUT, which is also the quiet time
+    localparam int QUIET_TIME     = 1024;
+
     // ==================================================================
     // Watchdog and verdict
     // ==================================================================
@@ -292,15 +295,24 @@ module link_cluster_tb;
         ring_rst_n = value;
     endtask
 
+    // Quiet time, then two round trips of init flits
+    function automatic int unsigned start_limit();
+        return QUIET_TIME + 4 * one_way_delay + 400;
+    endfunction
+
     // Both resets from time zero, long enough to pass the two-stage
     // synchronizers from any state; the ring is released first
-    task automatic bring_up();
+    task automatic release_resets();
         u_ring.idle(8);
         set_ring_reset(1'b1);
         wait_cycles(8);
         judging = 1'b1;
         set_link_reset(1'b1);
-        wait_links_up(4 * one_way_delay + 400);
+    endtask
+
+    task automatic bring_up();
+        release_resets();
+        wait_links_up(start_limit());
     endtask
 
     task automatic measure(int unsigned window, output real slowest_rate, output int slowest_port);
@@ -623,6 +635,7 @@ module link_cluster_tb;
     endtask
 
     task automatic run_link_reset();
+        int unsigned released;
         int unsigned up_before [PORTS];
         int unsigned progress  [PORTS][LANES];
         logic [31:0] value;
@@ -644,18 +657,21 @@ module link_cluster_tb;
         set_link_reset(1'b0);
         set_traffic(1'b0);
 
-        // The first init flit after the reset on lines 0 and 5 arrives with
-        // a bad CRC and init_rx set, which must not bring the link up
+        wait_cycles(12);
+        set_link_reset(1'b1);
+        probe_cycle = cycle + 1;
+        released    = cycle;
+
+        // The first init flit on lines 0 and 5 to land after the quiet time
+        // arrives with a bad CRC and init_rx set, which must not bring the
+        // link up
         for (int k = 0; k < PORTS; k += 5) begin
             inject_mode[k]  = INJECT_INIT;
             inject_beat[k]  = 15;
             inject_bit[k]   = 2;
-            inject_after[k] = cycle;
+            inject_after[k] = cycle + QUIET_TIME + 32 - one_way_delay;
             inject_left[k]  = 1;
         end
-        wait_cycles(12);
-        set_link_reset(1'b1);
-        probe_cycle = cycle + 1;
 
         // Ring access in the first ring cycle after the reset ends. The link
         // half may find it pending as it leaves reset and refuse it.
@@ -676,7 +692,7 @@ module link_cluster_tb;
         end
 
         set_traffic(1'b1);
-        wait_links_up(4 * one_way_delay + 400);
+        wait_links_up(start_limit());
         wait_cycles(600);
         for (int k = 0; k < PORTS; k++) begin
             for (int lane = 0; lane < LANES; lane++) begin
@@ -690,6 +706,13 @@ module link_cluster_tb;
         expect_no_restarts();
         if (injected[0] != 1 || injected[5] != 1) begin
             mismatch("no init flit to damage after the link reset");
+        end
+        for (int k = 0; k < PORTS; k += 5) begin
+            $display("line %0d: damaged init flit lands at cycle %0d, quiet time ends at cycle %0d",
+                     k, inject_cycle[k] + one_way_delay, released + QUIET_TIME);
+            if (inject_cycle[k] + one_way_delay < released + QUIET_TIME) begin
+                mismatch($sformatf("line %0d: the damaged init flit landed within the quiet time", k));
+            end
         end
 
         for (int k = 0; k < PORTS; k++) begin
@@ -805,12 +828,36 @@ module link_cluster_tb;
         end
     endtask
 
+    // A restart with init_rx clear: the port comes up again no sooner than
+    // the quiet time, and then on the far end's next init flits
+    task automatic check_quiet_time(int k, int unsigned quiet);
+        int unsigned start;
+        int unsigned seen;
+        int unsigned up;
+        start = cycle;
+        seen  = restarts_seen[k];
+        while ((restarts_seen[k] == seen || !line_up[k]) && cycle - start < quiet + start_limit()) begin
+            @(posedge link_clk);
+        end
+        up = cycle - start;
+        $display("port %0d: link up %0d cycles after its switch reset, quiet time %0d", k, up, quiet);
+        if (up < quiet || up > quiet + 128) begin
+            mismatch($sformatf("port %0d: link up %0d cycles after its switch reset, expected %0d to %0d",
+                               k, up, quiet, quiet + 128));
+        end
+    endtask
+
+    // Quiet time of port 2 lowered to the round trip and a margin
+    localparam int SHORT_QUIET = 448;
+
     // Small switch buffers keep the far transmitters short of credits, so a
     // wrong relayed count after the restart shows as an overrun or a dead lane
     task automatic run_switch_reset();
         int unsigned progress [PORTS][LANES];
         configure(128, 1'b0, 16, 8'hFF);
         bring_up();
+        u_ring.must_write(2, REPLAY_TIMEOUT, SHORT_QUIET);
+        replay_timeout[2] = SHORT_QUIET;
         set_traffic(1'b1);
         wait_cycles(1500);
 
@@ -826,6 +873,9 @@ module link_cluster_tb;
         note_event(2);
         note_event(3);
         switch_reset[2] = 1'b1;
+        fork
+            check_quiet_time(2, SHORT_QUIET);
+        join_none
         $display("port 2: switch reset at cycle %0d, as the NAK for seq %0d arrives", cycle, inject_seq[2]);
         wait_cycles(40);
         switch_reset[2] = 1'b0;
@@ -834,11 +884,14 @@ module link_cluster_tb;
         note_event(6);
         note_event(7);
         switch_reset[6] = 1'b1;
+        fork
+            check_quiet_time(6, QUIET_TIME);
+        join_none
         $display("port 6: switch reset at cycle %0d", cycle);
-        wait_cycles(600);
+        wait_cycles(QUIET_TIME + 600);
         switch_reset[6] = 1'b0;
 
-        wait_links_up(4 * one_way_delay + 400);
+        wait_links_up(start_limit());
         wait_cycles(800);
         for (int k = 0; k < PORTS; k++) begin
             for (int lane = 0; lane < LANES; lane++) begin
@@ -1038,6 +1091,125 @@ module link_cluster_tb;
         expect_counter(0, TX_REPLAYED, flits_replayed[0], "TX_REPLAYED");
     endtask
 
+    // ------------------------------------------------------------------
+    // Link start: a one-end reset as the link comes up, and a full flit
+    // ------------------------------------------------------------------
+
+    // Port 0 sends lane 0 throughout. Switch 1 resets just after port 1's
+    // link comes up, while init flits of port 0 with init_rx set are still
+    // in the channel. Port 1 must stay down until port 0 has restarted on
+    // its init flits, and no slot that port 0 sends after that restart may
+    // be lost.
+    task automatic one_end_reset();
+        int unsigned start;
+        int unsigned reset_cycle;
+        int unsigned up_cycle;
+        int unsigned seen;
+        int          stale;
+        logic [31:0] value;
+
+        start = cycle;
+        while (!line_up[1] && cycle - start < start_limit()) begin
+            @(posedge link_clk);
+        end
+        note_event(0);
+        note_event(1);
+        seen            = restarts_seen[1];
+        reset_cycle     = cycle;
+        switch_reset[1] = 1'b1;
+
+        // Init flits with init_rx set that land after the restart has taken effect
+        stale = (int'(init_rx_cycle[0] + one_way_delay) - int'(reset_cycle) - 8) / 16;
+        $display("port 1: link up, switch reset at cycle %0d, %0d init flits of port 0 with init_rx set still to land",
+                 reset_cycle, stale);
+        if (!line_up[1] || stale < 2) begin
+            mismatch("port 1: the switch reset missed the init flits of port 0 in the channel");
+        end
+        wait_cycles(18);
+        switch_reset[1] = 1'b0;
+
+        // Down, then up again only after port 0 has restarted
+        while ((restarts_seen[1] == seen || !line_up[1]) && cycle - reset_cycle < start_limit()) begin
+            @(posedge link_clk);
+        end
+        up_cycle = cycle;
+        u_ring.must_read(0, RESTARTS, value);
+        $display("port 1: link up again at cycle %0d, port 0 restarts %0d (line from cycle %0d), RESTARTS of port 0 read %0d",
+                 up_cycle, restarts_seen[0], restart_cycle[0], value);
+        if (restarts_seen[0] != 1 || restart_cycle[0] >= up_cycle || value != 1) begin
+            mismatch($sformatf("port 1: link up at cycle %0d, before port 0 restarted (restarts %0d, RESTARTS read %0d)",
+                               up_cycle, restarts_seen[0], value));
+        end
+
+        // First lane 0 slot on line 0 after its restart
+        start = cycle;
+        while (!restart_slot_seen[0][0] && cycle - start < start_limit()) begin
+            @(posedge link_clk);
+        end
+        if (!restart_slot_seen[0][0]) begin
+            mismatch("line 0: no lane 0 slot after the restart");
+        end
+        protect_from[1][0] = restart_slot[0][0];
+        $display("line 0: first lane 0 slot after the restart is seq %0d", restart_slot[0][0]);
+    endtask
+
+    // Port 2 stages 15 beats of lane 3 before its link is up, so its first
+    // data flit carries lane 3 in every slot. Once lines 2 and 4 are stopped
+    // at a flit boundary, port 3's pool must be back at the level of the
+    // untouched port 5.
+    task automatic full_flit_one_lane();
+        logic [31:0] reference;
+        logic [31:0] status;
+
+        wait_until_delivered(3, 2, start_limit());
+        $display("line 2: %0d data flits with %0d slots, port 3 lane 3 got %0d",
+                 flits_new[2], slots_new[2], delivered_lane[3][3]);
+        if (flits_new[2] != 1 || slots_new[2] != SLOTS || delivered_lane[3][3] != SLOTS) begin
+            mismatch($sformatf("line 2: %0d slots of lane 3 went in %0d flits, expected one full flit",
+                               slots_new[2], flits_new[2]));
+        end
+
+        line_stop[2] = 1'b1;
+        line_stop[4] = 1'b1;
+        wait_cycles(one_way_delay + 64);
+        u_ring.must_read(5, RX_STATUS, reference);
+        u_ring.must_read(3, RX_STATUS, status);
+        line_stop[2] = 1'b0;
+        line_stop[4] = 1'b0;
+        $display("pool slots in use with the line stopped: port 3 %0d, port 5 %0d", status[23:16], reference[23:16]);
+        if (status[23:16] != reference[23:16]) begin
+            mismatch($sformatf("port 3: %0d pool slots in use after the full flit of lane 3 drained, idle level %0d",
+                               status[23:16], reference[23:16]));
+        end
+    endtask
+
+    task automatic run_startup();
+        configure(128, 1'b0, 128, 8'h00);
+        tx_lanes[0] = 8'h01;
+        tx_lanes[2] = 8'h08;
+        for (int lane = 0; lane < LANES; lane++) begin
+            rx_depth[3][lane] = (lane == 3) ? STAGING_DEPTH : 0;
+        end
+        tx_stop[2][3] = SLOTS;
+        tx_enable[0]  = 1'b1;
+        tx_enable[2]  = 1'b1;
+        release_resets();
+
+        one_end_reset();
+        full_flit_one_lane();
+
+        wait_cycles(1500);
+        finish_traffic();
+        report_losses();
+        for (int k = 0; k < PORTS; k++) begin
+            automatic int expected = (k < 2) ? 1 : 0;
+            if (restarts_seen[k] != expected) begin
+                mismatch($sformatf("port %0d: %0d link restarts, expected %0d", k, restarts_seen[k], expected));
+            end
+            expect_counter(k, RESTARTS, expected, "RESTARTS");
+        end
+    endtask
+
     task automatic wait_until_delivered(int target, int source, int unsigned limit);
         bit done;
         int unsigned start;
@@ -1099,7 +1271,7 @@ module link_cluster_tb;
         switch_reset[0] = 1'b1;
         wait_cycles(40);
         switch_reset[0] = 1'b0;
-        wait_links_up(4 * one_way_delay + 400);
+        wait_links_up(start_limit());
         wait_cycles(100);
         check_fresh_credits(0);
         tx_stop[0] = '{default: 32'hFFFF_FFFF};
@@ -1377,6 +1549,7 @@ module link_cluster_tb;
             "latency":       run_latency();
             "registers":     run_registers();
             "holds":         run_holds();
+            "startup":       run_startup();
             default:         mismatch($sformatf("no run named %s", test_name));
         endcase
         finish_run();
