@@ -198,3 +198,46 @@ A second reading of the fixed plan found the faults of the following table.
      - After a ring reset the bridge opens only after a flush handshake with
        the link half, and drops every response before it (section 6.2).
      - ``ring_reset``
+
+3 Protocol models
+=================
+
+The two Murphi models found the faults of the following table in the fixed
+plan. Each earlier rule stays in its model behind a constant that restores it
+and fails, and each fault has a testbench case. The plan was changed as the
+table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A port resets while an init flit with ``init_rx`` set from the far
+       end is still in the channel. The reset port takes it, comes up at
+       once, and later takes a data flit that the far end sent before its own
+       restart, so the far end's next new flit is dropped as a duplicate and
+       a slot is lost on a live link.
+     - high
+     - After a reset, and after a restart with ``init_rx`` clear, a port
+       takes no received flit for ``REPLAY_TIMEOUT`` cycles, which must
+       exceed the channel round trip by 64 cycles (section 5.5).
+     - ``link_message``, ``startup``, ``link_reset``, ``switch_reset``
+   * - R19
+     - The drain takes the only slot of a lane in the cycle in which the link
+       walk adds a slot to that lane. The new head is read from a next
+       pointer that was never written, and the added slot is orphaned.
+     - high
+     - The linked slot becomes the head in that cycle (section 5.7).
+     - ``receive_pipeline``, ``startup``, ``holds``
+   * - R20
+     - Far data keeps landing while the loopback holds the drain, and the
+       pool passes its bound and then overflows.
+     - medium
+     - The far port must send no data flits while ``CONTROL`` bit 0 is set
+       (section 5.7). No design change.
+     - ``receive_pipeline``

@@ -26,11 +26,11 @@ sign-off figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload slots per 1000 cycles, slowest port and direction | at least 937 | 937.5 | bench `+test=workload`, 6fee82b |
-| One lane alone | full rate | 937.5 | bench `+test=one_lane`, 6fee82b |
-| Line paced at 200G over a 510-cycle round trip | no window stall | 732.4, no stall | bench `+test=paced`, 6fee82b |
-| Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 + 1 + 3 = 7 on all eight | bench `+test=latency`, 6fee82b |
-| Recovery from one corrupted flit | within two round trips (512 cycles) | 443 cycles | bench `+test=crc_error`, 6fee82b |
+| Payload slots per 1000 cycles, slowest port and direction | at least 937 | 937.5 | bench `+test=workload`, a1d04bb |
+| One lane alone | full rate | 937.5 | bench `+test=one_lane`, a1d04bb |
+| Line paced at 200G over a 510-cycle round trip | no window stall | 732.4, no stall | bench `+test=paced`, a1d04bb |
+| Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 + 1 + 3 = 7 on all eight | bench `+test=latency`, a1d04bb |
+| Recovery from one corrupted flit | within two round trips (512 cycles) | 443 cycles | bench `+test=crc_error`, a1d04bb |
 | `link_port` placed setup WNS at SS, 5% OCV, 30 ps | about -47 ps or better at placement | +0.1 ps (TNS 0) | link_port_place_3, 8307150 |
 | `link_cluster` placed setup WNS at SS, own paths | about -47 ps or better at placement | +1.1 ps (TNS 0) | link_cluster_timing_3, 74fe7fd |
 | SLVT share | at most 25% of cells | 0.2% partition, 0.4% top | link_port_place_3, link_cluster_place_3 |
@@ -50,9 +50,16 @@ corrected from this count.
 
 Closed in this state:
 
-- specification, interface document and design review table (R1 to R17);
+- specification, interface document and design review table (R1 to R20);
+- two Murphi models of the link protocol, passing `make model` with the
+  rules they forced (the receiver's quiet time after a reset, the pool's head
+  bypass, no far data while the loopback holds the drain);
 - RTL of both levels at full size, lint clean;
-- ten testbench runs passing on the RTL, covering the review's cases;
+- twelve testbench runs passing on the RTL (7.6 s together), covering the
+  review's and the models' cases, with 26 of 30 drawn mutants caught (18 of
+  20 in control logic);
+- own checks: a four-state reset simulation in Icarus, the register-stage
+  count of every switch-link bit, and the SLVT share;
 - constraints for both levels in `func` and `shift`, with early sign-off
   checks passing on the partition;
 - both levels placed on designed floorplans, with setup at SS met at
@@ -60,25 +67,29 @@ Closed in this state:
 
 Open, with every miss listed in `signoff/pending`:
 
-- mutants: the bench catches fewer than 26 of 30 drawn mutants (survivors
-  listed in `signoff/pending`);
-- the Murphi models and `make model` (see `model/`);
-- scan chains are not stitched, clock trees not built, nothing is routed, and
-  no full `signoff run` has been made;
+- coverage has not been run (it joins CI at RTL freeze);
+- six mutants survive that no stimulus within the specification reaches
+  (runs/bench_mutants_1.rst);
+- scan chains are not stitched in the landed flow, clock trees are not
+  built, nothing is routed, and no full `signoff run` has been made;
+- the placed figures come from the RTL before the quiet time (commit
+  8307150), which added 18 flops to each receiver;
 - the top's placed cell count (38,838) is close to the planned 38,000, and
   the clock tree will add more.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs, in about 30
+The test command is `make ci` (what `.ci/run` calls). It runs, in about 27
 minutes on 4 threads:
 
-- `signoff run signoff/link_cluster.toml --only lock,design,bench`;
+- `signoff run signoff/link_cluster.toml --only lock,design,bench,mutants`,
+  and the four-state reset simulation;
 - the partition flow through global placement, `signoff run --early` on it,
   and `make check-floorplan`, which holds the placed partition and the
   flow's settings to the floorplan and scan targets;
 - views of the globally placed partition, the top's synthesis and
-  `signoff run --early` on the top's netlist.
+  `signoff run --early` on the top's netlist, and the register-stage count
+  of every switch-link bit in it.
 
 Other targets:
 
@@ -86,6 +97,7 @@ Other targets:
 |---|---|
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
+| `make check-xprop`, `make check-latency`, `make check-vt` | the project's own checks |
 | `make place-link_port`, `make report-link_port` | partition through detailed placement, slack at SS |
 | `make abstract-link_port`, `make place-link_cluster` | partition views, top through placement |
 | `make function`, `make early-link_port`, `make early-link_cluster` | sign-off checks |
