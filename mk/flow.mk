@@ -67,6 +67,49 @@ flow-%:
 	$(call flow_make,$*,$(FLOW_TARGET))
 
 # ----------------------------------------------------------------------
+# Clock tree, routing and layout
+# ----------------------------------------------------------------------
+
+# Each stage starts from the database that the stage before it saved,
+# without the stock dependencies, so that an RTL file newer than the
+# synthesis never restarts the flow from the netlist.
+.PHONY: cts-% grt-% route-% final-% clock-report-% route-image-%
+
+cts-%:
+	$(call flow_make,$*,do-cts)
+	cp $(call flow_results,$*)/4_cts.odb $(call flow_work,$*)/cts.odb
+	cp $(call flow_results,$*)/4_cts.sdc $(call flow_work,$*)/cts.sdc
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=4_report STAGE_DB=4_cts.odb)
+
+# Global route alone, to judge congestion before detailed routing
+grt-%:
+	$(call flow_make,$*,do-5_1_grt)
+	cp $(call flow_results,$*)/5_1_grt.odb $(call flow_work,$*)/grt.odb
+
+route-%:
+	$(call flow_make,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(call flow_results,$*)/5_route.odb $(call flow_work,$*)/routed.odb
+
+final-%:
+	$(call flow_make,$*,do-finish do-gds)
+	cp $(call flow_results,$*)/6_final.odb $(call flow_work,$*)/final.odb
+	cp $(call flow_results,$*)/6_final.gds $(call flow_work,$*)/final.gds
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=6_clock_report STAGE_DB=6_final.odb)
+
+clock-report-%:
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=$(basename $(or $(STAGE_DB),4_cts.odb))_clock STAGE_DB=$(or $(STAGE_DB),4_cts.odb))
+
+# Picture of the routed partition for the run records; STAGE_DB and
+# IMAGE_ROUTED=0 draw an earlier stage with its cells instead
+route-image-%:
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/layout_image.tcl \
+	    RUN_LOG_NAME_STEM=6_image STAGE_DB=$(or $(STAGE_DB),6_final.odb) \
+	    IMAGE_ROUTED=$(or $(IMAGE_ROUTED),1) IMAGE_FILE=$(ROOT)/runs/$*_route.png)
+
+# ----------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 

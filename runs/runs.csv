@@ -9,3 +9,6 @@ link_cluster_place_2,link_cluster,detailed placement,-171.6,-1732.4,,,,241395,li
 link_cluster_place_3,link_cluster,detailed placement,-62.4,-539.5,-6.5,,,241554,link_cluster_place_2.rst
 link_cluster_timing_3,link_cluster,detailed placement (repaired partition views),1.1,0.0,-6.5,,,241554,link_cluster_place_2.rst
 link_port_place_3,link_port,detailed placement,0.1,0.0,-6.3,,,14708.1,link_port_place_3.rst
+link_port_cts_1,link_port,clock tree,-1.7,-2.2,5.1,,,15246.0,link_port_cts_1.rst
+link_port_route_1,link_port,global route (detailed route stopped),-337.6,-42303.3,8.4,0,2352,15577.4,link_port_route_1.rst
+link_port_signoff_1,link_port,sign-off (no final layout),,,,,,,link_port_signoff_1.rst

@@ -92,3 +92,35 @@ export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
 export POST_GLOBAL_PLACE_TCL     = $(ROOT)/flow/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL     = $(ROOT)/flow/scripts/place_repair.tcl
+
+# ----------------------------------------------------------------------
+# Scan chains and clock tree
+# ----------------------------------------------------------------------
+
+# Chains are stitched on the detailed placement, ahead of the tree, so
+# the global placement is the same with or without them
+export PRE_CTS_TCL               = $(ROOT)/flow/scripts/cts_prepare.tcl
+export SCAN_CHAINS               = 4
+export SCAN_BAND_HEIGHT          = 2.16
+export SCAN_PORT_BUFFER          = BUFx2_ASAP7_75t_R
+export SCAN_END_AVOID            = *.stage1*
+
+export CTS_BUF_LIST              = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING    = 1
+export POST_CTS_TCL              = $(ROOT)/flow/scripts/cts_repair.tcl
+export FLOW_SDC_FILE             = $(ROOT)/constraints/link_port.flow.sdc
+export CTS_SNAPSHOTS             = 1
+
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse than
+# the block alone, and the flow's estimate differs from extraction by a
+# few more, so hold is repaired to 10 ps above the SDC's uncertainty
+export HOLD_SLACK_MARGIN         = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL      = $(ROOT)/flow/scripts/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENTS   = M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.10
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

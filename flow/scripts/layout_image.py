@@ -1,7 +1,8 @@
 # ======================================================================
-# layout_image.py    Placed layout picture drawn by KLayout
+# layout_image.py    Layout picture drawn by KLayout
 # ======================================================================
 
+import os
 import re
 import sys
 
@@ -51,6 +52,17 @@ shown = {
     "M5":      0x6fbf6f,
     "M6":      0xd07070,
 }
+
+# Routed layouts show their signal layers instead of the cells
+if os.environ.get("IMAGE_ROUTED") == "1":
+    shown = {
+        "MACROS":  0x3a6ea5,
+        "M2":      0x9fb4c8,
+        "M3":      0x8fbf8f,
+        "M4":      0xd8b060,
+        "M5":      0x6fbf6f,
+        "M6":      0xd07070,
+    }
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
