@@ -70,8 +70,16 @@ Open, with every miss listed in `signoff/pending`:
 - coverage has not been run (it joins CI at RTL freeze);
 - six mutants survive that no stimulus within the specification reaches
   (runs/bench_mutants_1.rst);
-- scan chains are not stitched in the landed flow, clock trees are not
-  built, nothing is routed, and no full `signoff run` has been made;
+- beyond placement only a first pass of the partition exists, on the
+  netlist before the RTL path fixes: scan chains stitched, clock tree built
+  (361 ps insertion and 79 ps skew at SS, five port registers outside the
+  5% window), global route without overflow, detailed routing stopped after
+  two converging iterations (runs link_port_cts_1 and link_port_route_1);
+  there is no routed layout or GDS at either level;
+- the one full `signoff run` of the partition (link_port_signoff_1) fails:
+  every layout, timing and deck check lacks the final layout, and gatesim
+  fails on the stale netlist; lock, design, bench, coverage (99.7% lines,
+  99.4% branches), mutants and size pass;
 - the placed figures come from the RTL before the quiet time (commit
   8307150), which added 18 flops to each receiver;
 - the top's placed cell count (38,838) is close to the planned 38,000, and
