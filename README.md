@@ -69,7 +69,7 @@ Open, with every miss listed in `signoff/pending`:
 
 - coverage has not been run (it joins CI at RTL freeze);
 - six mutants survive that no stimulus within the specification reaches
-  (runs/bench_mutants_1.rst);
+  (run record bench_mutants_1);
 - beyond placement only a first pass of the partition exists, on the
   netlist before the RTL path fixes: scan chains stitched, clock tree built
   (361 ps insertion and 79 ps skew at SS, five port registers outside the
