@@ -69,6 +69,22 @@ module link_cluster_tb;
                          (link_rst_n && long_low && cycle <= release_cycle + 4);
     end
 
+    // Assertions in the design start once the first reset holds every
+    // partition. Before that the top's reset pipeline can still pass a
+    // high port_rst_n from the start state, and the partitions' registers
+    // hold whatever the start left there (the all-ones start of the gate
+    // level simulation fired the pool's occupancy check at time 0).
+    bit assertions_armed = 1'b0;
+
+    initial $assertoff;
+
+    always @(posedge link_clk) begin
+        if (!assertions_armed && partition_held) begin
+            assertions_armed = 1'b1;
+            $asserton;
+        end
+    end
+
     // ==================================================================
     // Design
     // ==================================================================

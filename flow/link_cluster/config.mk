@@ -42,10 +42,16 @@ export ABC_AREA          = 0
 # ----------------------------------------------------------------------
 
 # The die follows from the partition outline, the channels and the spine,
-# whose width is set by the south-edge pins.
+# whose width is set by the south-edge pins. The strip under the bottom
+# row and over the top row carries the ring across the spine (118 bits
+# from u_port0's south edge to u_port7's, 118 from u_port3's north edge
+# to u_port4's) and the bridge's links to u_port0 and u_port7. At 5 um
+# the first global route overflowed by 7,360 at the two south corners of
+# the spine (link_cluster_route_2); 14 um gives the strip about three
+# times the horizontal tracks.
 export PRE_FLOORPLAN_TCL = $(ROOT)/flow/link_cluster/die_size.tcl
 export LINE_MARGIN       = 2.16
-export EDGE_STRIP        = 5.0
+export EDGE_STRIP        = 14.0
 export PARTITION_CHANNEL = 10.0
 export SOUTH_PIN_FILL    = 0.67
 
