@@ -153,7 +153,12 @@ def net_wiring(net):
     margin = FEEDTHROUGH_MARGIN_UM * dbu
     wire = net.getWire()
     state = "none"
-    if wire is not None:
+    terminals = len(net.getBTerms()) + sum(1 for iterm in net.getITerms()
+                                           if iterm.getSigType() not in ("POWER", "GROUND"))
+    if terminals < 2:
+        # A pin with no load, such as an unused ring field, needs no wire
+        state = "single"
+    elif wire is not None:
         state = "wire"
         path_itr = odb.dbWirePathItr()
         path_itr.begin(wire)
@@ -288,6 +293,7 @@ class Trace:
         self.inversions = 0
         self.end = None
         self.error = None
+        self.scan_taps = []
 
 
 def end_of(iterm_or_bterm):
@@ -361,6 +367,16 @@ def trace_back(net, stop_at_reset):
     return trace
 
 
+def end_text(end, place):
+    if end[0] == "pin":
+        name = "%s/%s" % (end[1], end[2])
+    elif end[0] == "port":
+        name = "die pin %s" % end[1]
+    else:
+        name = end[0]
+    return name + (" " + fmt_point(place) if place else "")
+
+
 def reaches_bridge(inst, depth=8):
     # Flattened bridge logic keeps no instance names, so a load is taken
     # as the bridge's when its cone reaches a bridge register
@@ -382,12 +398,49 @@ def reaches_bridge(inst, depth=8):
     return False
 
 
+# The top's own registers form scan chains 8 to 11
+TOP_SCAN_OUTS = {"scan_out[%d]" % chain for chain in (8, 9, 10, 11)}
+
+
+def scan_branch(load, depth=0):
+    # Cells and scan ends behind a load that only shifts a scan chain, or
+    # None when any of it serves the bus
+    if isinstance(load, odb.dbBTerm):
+        if load.getIoType() == "OUTPUT" and load.getName() in TOP_SCAN_OUTS:
+            return [], [load]
+        return None
+    inst = load.getInst()
+    kind = cell_kind(inst)
+    if kind == "register" and load.getMTerm().getName() == "SI":
+        return [], [load]
+    if kind != "buffer" or depth >= 16:
+        return None
+    output = output_pin(inst)
+    if output is None or output.getNet() is None:
+        return None
+    net = output.getNet()
+    following = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    following += [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if not following:
+        return None
+    cells = [inst]
+    leaves = []
+    for item in following:
+        branch = scan_branch(item, depth + 1)
+        if branch is None:
+            return None
+        cells += branch[0]
+        leaves += branch[1]
+    return cells, leaves
+
+
 def trace_forward(net, source, into_bridge):
     # From a partition output to every load; each branch must end, and
     # all at one place
     trace = Trace()
     pending = [(net, source, 0)]
     ends = set()
+    places = {}
     inversions = set()
     visited = 0
     while pending:
@@ -407,19 +460,27 @@ def trace_forward(net, source, into_bridge):
             trace.error = "net %s has no load" % current.getName()
             return trace
         for load in loads:
+            # Scan stitching taps every register output, also towards the
+            # bridge and the top chains' die pins
+            tap = scan_branch(load)
+            if tap is not None:
+                trace.scan_taps.append((current, tap[0], tap[1]))
+                continue
             end = end_of(load)
             if end is not None:
                 ends.add(end)
+                places.setdefault(end, centre(load.getBBox()))
                 inversions.add(parity % 2)
                 continue
             inst = load.getInst()
             pin = load.getMTerm().getName()
             kind = cell_kind(inst)
-            if (kind == "register" and pin == "SI") or kind == "clock gate":
-                # Scan input and the valid's clock gate are no part of the bus
+            if kind == "clock gate":
+                # The valid's clock gate is no part of the bus
                 continue
             if into_bridge and kind in ("gate", "logic", "register") and reaches_bridge(inst):
                 ends.add(("bridge",))
+                places.setdefault(("bridge",), centre(inst.getBBox()))
                 continue
             if kind == "register" and pin == "D":
                 trace.registers.append(inst)
@@ -446,8 +507,12 @@ def trace_forward(net, source, into_bridge):
             pending.append((output.getNet(), output, parity + step))
     if into_bridge and ends == {("bridge",), ("unused",)}:
         ends = {("bridge",)}
+    if not ends:
+        trace.error = "trace from %s reaches only scan inputs" % net.getName()
+        return trace
     if len(ends) != 1:
-        trace.error = "trace from %s ends at %d places" % (net.getName(), len(ends))
+        trace.error = "trace from %s ends at %d places: %s" % (
+            net.getName(), len(ends), ", ".join(end_text(end, places.get(end)) for end in sorted(ends)))
         return trace
     trace.end = ends.pop()
     trace.inversions = 1 if 1 in inversions else 0
@@ -890,6 +955,13 @@ def unrouted(figure):
     return 0
 
 
+missing_states = {"detailed route": ("none", "guide"), "global route": ("none",)}.get(route_source, ())
+unrouted_nets = sorted({name for figure in figures.values() for name, net in figure["nets"].items()
+                        if net_wiring(net)[0] in missing_states})
+if unrouted_nets:
+    fail("%d bus nets carry no %s, among them %s" % (len(unrouted_nets), route_source, unrouted_nets[0]))
+
+
 # ======================================================================
 # Document
 # ======================================================================
@@ -1236,6 +1308,48 @@ for hop in scan_hops:
                  feedthrough_text(figure)])
 out.append(table(["From", "To", "HPWL (um)", "Buffers", "Feedthrough"], rows) + "\n")
 
+tap_counts = defaultdict(lambda: defaultdict(int))
+far_taps = []
+for key, record in sorted(buses.items()):
+    for pin_name, iterm, trace in record["bits"]:
+        banks = {bank_of(register.getName()) for register in trace.registers}
+        for net, cells, leaves in trace.scan_taps:
+            counts = tap_counts[record["group"]]
+            counts["buffers"] += len(cells)
+            for leaf in leaves:
+                if isinstance(leaf, odb.dbBTerm):
+                    place = "die pin"
+                    target = "die pin ``%s``" % leaf.getName()
+                elif leaf.getInst().getName().startswith("u_ring_bridge."):
+                    place = "bridge"
+                    target = "``%s``" % leaf.getInst().getName().replace("\\", "")
+                else:
+                    place = "bus" if bank_of(leaf.getInst().getName()) in banks else "other"
+                counts[place] += 1
+                if place in ("bridge", "die pin"):
+                    driver = net_driver(net)
+                    source = driver.getInst().getName() if isinstance(driver, odb.dbITerm) else net.getName()
+                    far_taps.append(["u_port%d ``%s``" % (key[0], pin_name), "``%s``" % source.replace("\\", ""),
+                                     target, fmt_point(centre(leaf.getBBox())), str(len(cells))])
+
+out.append(
+    "Once the chains are stitched, every register on a bus also drives the scan\n"
+    "input of the next flop in its chain, and hold repair can put buffers on these\n"
+    "links. Such a scan tap is no part of the bus, so its buffers and wire are left\n"
+    "out of the figures above.\n")
+if tap_counts:
+    out.append("The following table counts the taps of the traced buses by where they lead.\n\n")
+    rows = [[group, str(counts["bus"]), str(counts["other"]), str(counts["bridge"]), str(counts["die pin"]),
+             str(counts["buffers"])] for group, counts in sorted(tap_counts.items())]
+    out.append(table(["Group", "Banks of the bus", "Other top flops", "Bridge", "Die pins", "Buffers"], rows)
+               + "\n")
+else:
+    out.append("No bus register drives a scan input in this database.\n\n")
+if far_taps:
+    out.append("The following table gives every scan tap that leads into the bridge or to a\n"
+               "die pin, with the location of its end.\n\n")
+    out.append(table(["Partition pin", "Bus register", "Scan end", "Location", "Buffers"], far_taps) + "\n")
+
 # ----------------------------------------------------------------------
 # 7 Checks
 # ----------------------------------------------------------------------
@@ -1256,6 +1370,8 @@ check_rows = [
      "pass" if track_rows and all(row["pins"] <= row["free"] for row in track_rows) and not other_layers else "fail"],
     ["line pins on their die edge in partition pin order",
      "pass" if all(line["ok"] for line in line_rows.values()) else "fail"],
+    ["every bus net with a load carries wire of the database's routing state (%s)" % route_source,
+     "fail" if unrouted_nets else "pass"],
 ]
 out.append(table(["Check", "Result"], check_rows) + "\n")
 if failures:
