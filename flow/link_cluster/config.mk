@@ -143,13 +143,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/scripts/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# The global route overflows where top nets meet the partitions' pins:
-# the gcells on a partition's edge have no horizontal capacity left over
-# its blockage. In this pass global_route.tcl takes the route with its
-# overflow and without repair, so that the layout reaches sign-off, and
-# detailed routing stops after a fixed number of iterations.
-export DETAILED_ROUTE_END_ITERATION = 4
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The global route still overflows at the spine's two south corners, in
+# the channel between the outer south bank and its partition, where the
+# hold cells of the switch inputs stand (1,614 with the 14 um strip).
+# global_route.tcl takes the route with its overflow and without repair,
+# and detailed routing stops after a fixed number of iterations. Each
+# antenna round reruns the router's first passes over the whole top.
+export DETAILED_ROUTE_END_ITERATION = 8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ----------------------------------------------------------------------
 # Final layout
