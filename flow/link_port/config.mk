@@ -143,3 +143,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN          = 5
 export ECO_HOLD_MARGIN           = 10
 export ECO_SLEW_MARGIN           = 10
+
+# Extra M5 straps over the register files and in the channels between
+# macros (macro_straps.tcl). A trial on the routed partition lowered the
+# static drop from 2.08% and 2.20% to 0.63% and 0.64%, read with
+# sign-off's drop scripts run by hand, but its layout shorts VDD to
+# loop_data[160] in LVS and its detailed route took 48 minutes against
+# 19. The straps stay off until the short is found.
+export ECO_MACRO_STRAPS         ?= 0
