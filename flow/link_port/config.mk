@@ -147,7 +147,10 @@ export ECO_SLEW_MARGIN           = 10
 # Extra M5 straps over the register files and in the channels between
 # macros (macro_straps.tcl). A trial on the routed partition lowered the
 # static drop from 2.08% and 2.20% to 0.63% and 0.64%, read with
-# sign-off's drop scripts run by hand, but its layout shorts VDD to
-# loop_data[160] in LVS and its detailed route took 48 minutes against
-# 19. The straps stay off until the short is found.
+# sign-off's drop scripts run by hand, but its layout shorted VDD to
+# loop_data[160] in LVS: the detailed route left that net's M5 wire on
+# the track of a new strap and reported no violation. Signal wires near
+# the new shapes are now destroyed ahead of the route
+# (clear_under_supply.tcl), which is not yet tried through a full ECO.
+# The trial's detailed route took 48 minutes against 19.
 export ECO_MACRO_STRAPS         ?= 0

@@ -29,7 +29,7 @@ utl::info FLW 970 [format "Before the ECO: setup %.1f ps at SS, hold %.1f ps at 
 # Supply vias
 # ----------------------------------------------------------------------
 
-if {$::env(ECO_MACRO_STRAPS)} {
+if {[info exists ::env(ECO_MACRO_STRAPS)] && $::env(ECO_MACRO_STRAPS)} {
     source [file join [file dirname [info script]] macro_straps.tcl]
 }
 source [file join [file dirname [info script]] pdn_repair.tcl]

@@ -7,8 +7,8 @@
 # above them carry the macro's whole current. Sign-off read 2.1% of
 # static drop at these macros. Extra pairs are drawn over every staging
 # and pool memory, with a VIA45 onto each bar of the same net and a
-# VIA56 under each M6 strap. The router then clears any signal wire in
-# their way.
+# VIA56 under each M6 strap. Signal wires in their way are destroyed and
+# routed again.
 set block   [ord::get_db_block]
 set tech    [ord::get_db_tech]
 set m5      [$tech findLayer M5]
@@ -75,8 +75,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set segments 0
-set cuts     0
+set new_shapes {}
+set segments   0
+set cuts       0
 foreach net_name {VDD VSS} {
     set net     [$block findNet $net_name]
     set swire   [dict get $swires $net_name]
@@ -117,13 +118,13 @@ foreach net_name {VDD VSS} {
             }
             if {!$clear} continue
 
-            odb::dbSBox_create $swire $m5 $x_low $y_low $x_high $y_high STRIPE
+            lappend new_shapes [odb::dbSBox_create $swire $m5 $x_low $y_low $x_high $y_high STRIPE]
             lappend taken [list $column $y_low $y_high]
             foreach strap [dict get $m6_straps $net_name] {
                 lassign $strap m6_x_low m6_y_low m6_x_high m6_y_high
                 if {$column < $m6_x_low || $column > $m6_x_high} continue
                 if {$m6_y_low < $y_low || $m6_y_high > $y_high} continue
-                odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE
+                lappend new_shapes [odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE]
                 incr cuts
             }
             incr segments
@@ -157,14 +158,14 @@ foreach left $macros {
 
         dict for {net_name column} $columns {
             set swire [dict get $swires $net_name]
-            odb::dbSBox_create $swire $m5 [expr {$column - $width / 2}] $y_low \
-                [expr {$column + $width / 2}] $y_high STRIPE
+            lappend new_shapes [odb::dbSBox_create $swire $m5 [expr {$column - $width / 2}] $y_low \
+                [expr {$column + $width / 2}] $y_high STRIPE]
             lappend taken [list $column $y_low $y_high]
             foreach strap [dict get $m6_straps $net_name] {
                 lassign $strap m6_x_low m6_y_low m6_x_high m6_y_high
                 if {$column < $m6_x_low || $column > $m6_x_high} continue
                 if {$m6_y_low < $y_low || $m6_y_high > $y_high} continue
-                odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE
+                lappend new_shapes [odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE]
             }
         }
         incr channels
@@ -212,13 +213,13 @@ foreach inst [$block getInsts] {
 
         dict for {net_name column} $columns {
             set swire [dict get $swires $net_name]
-            odb::dbSBox_create $swire $m5 [expr {$column - $width / 2}] $y_low \
-                [expr {$column + $width / 2}] $y_high STRIPE
+            lappend new_shapes [odb::dbSBox_create $swire $m5 [expr {$column - $width / 2}] $y_low \
+                [expr {$column + $width / 2}] $y_high STRIPE]
             lappend taken [list $column $y_low $y_high]
             foreach bar [dict get $bars $net_name] {
                 lassign $bar bar_low bar_high y
                 if {$column > $bar_low && $column < $bar_high} {
-                    odb::dbSBox_create $swire $via45 $column $y STRIPE
+                    lappend new_shapes [odb::dbSBox_create $swire $via45 $column $y STRIPE]
                     incr cuts
                 }
             }
@@ -226,7 +227,7 @@ foreach inst [$block getInsts] {
                 lassign $strap m6_x_low m6_y_low m6_x_high m6_y_high
                 if {$column < $m6_x_low || $column > $m6_x_high} continue
                 if {$m6_y_low < $y_low || $m6_y_high > $y_high} continue
-                odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE
+                lappend new_shapes [odb::dbSBox_create $swire $via56 $column [expr {($m6_y_low + $m6_y_high) / 2}] STRIPE]
                 incr cuts
             }
         }
@@ -235,3 +236,10 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 977 "$pairs strap pairs and $cuts supply vias added over the register files"
+
+# ----------------------------------------------------------------------
+# Signal wires under the new shapes
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clear_under_supply.tcl]
+clear_under_supply $block $new_shapes

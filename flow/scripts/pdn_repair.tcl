@@ -30,7 +30,8 @@ proc near_macro {macros x y} {
     return 0
 }
 
-set added 0
+set new_shapes {}
+set added      0
 foreach net_name {VDD VSS} {
     set net    [$block findNet $net_name]
     set rails  {}
@@ -62,7 +63,7 @@ foreach net_name {VDD VSS} {
             if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
             if {[dict exists $stacks $x,$y] || [near_macro $macros $x $y]} continue
             foreach via_name $stack {
-                odb::dbSBox_create $swire [$block findVia $via_name] $x $y STRIPE
+                lappend new_shapes [odb::dbSBox_create $swire [$block findVia $via_name] $x $y STRIPE]
             }
             dict set stacks $x,$y 1
             incr added
@@ -70,3 +71,10 @@ foreach net_name {VDD VSS} {
     }
 }
 utl::info FLW 975 "$added rail-to-strap via stacks added in the macro halos"
+
+# With the extra straps the router left a signal wire on a strap's track,
+# so wires near the new shapes are destroyed and routed again
+if {[info exists ::env(ECO_MACRO_STRAPS)] && $::env(ECO_MACRO_STRAPS)} {
+    source [file join [file dirname [info script]] clear_under_supply.tcl]
+    clear_under_supply $block $new_shapes
+}
