@@ -800,12 +800,16 @@ lines up through the channels.
 8.2 Cluster floorplan
 ---------------------
 
-``link_cluster`` is 632.3 x 563.0 um (flow run link_cluster_place_3). Its
-width is two partition outlines of 224.0 um and a spine of 180 um, and its
-height four partition outlines of 130.7 um with channels of at most 12 um. The
-plan's 580 x 500 um grew with the partition. The spine width of 180 um is set
-by the south-edge pins (section 8.3): 4,384 pins on two of every three M5 and
-M7 tracks. The bus plan confirms it.
+``link_cluster`` is 633.4 x 581.9 um (flow run link_cluster_route_3). Its
+width is two partition outlines of 224.5 um, a spine of 180 um and two core
+margins of 2.16 um, and its height four partition outlines of 131.0 um, three
+channels of 9.98 um and a strip of 14 um under the bottom row and over the top
+row. The strip carries the ring where it crosses the spine (118 bits between
+the south edges of ``u_port0`` and ``u_port7``, and between the north edges of
+``u_port3`` and ``u_port4``) and the bridge's links to ``u_port0`` and
+``u_port7``. The plan's 580 x 500 um grew with the partition. The spine width
+of 180 um is set by the south-edge pins (section 8.3): 4,384 pins on two of
+every three M5 and M7 tracks. The bus plan confirms it.
 
 Ports 0 to 3 form the left column from south to north, and ports 4 to 7 the
 right column from north to south. The following table gives the placement,
@@ -814,17 +818,17 @@ with the lower-left corner of each partition outline in um.
 =============  ======  ===========  ================
 Instance       Column  Orientation  Corner
 =============  ======  ===========  ================
-``u_port0``    left    R0           (2.16, 4.99)
-``u_port1``    left    R0           (2.16, 145.73)
-``u_port2``    left    R0           (2.16, 286.46)
-``u_port3``    left    R0           (2.16, 427.01)
-``u_port4``    right   MY           (406.13, 427.01)
-``u_port5``    right   MY           (406.13, 286.46)
-``u_port6``    right   MY           (406.13, 145.73)
-``u_port7``    right   MY           (406.13, 4.99)
+``u_port0``    left    R0           (2.16, 14.02)
+``u_port1``    left    R0           (2.16, 154.94)
+``u_port2``    left    R0           (2.16, 295.87)
+``u_port3``    left    R0           (2.16, 436.99)
+``u_port4``    right   MY           (406.64, 436.99)
+``u_port5``    right   MY           (406.64, 295.87)
+``u_port6``    right   MY           (406.64, 154.94)
+``u_port7``    right   MY           (406.64, 14.02)
 =============  ======  ===========  ================
 
-The channels between partitions are 10.06 um.
+The channels between partitions are 9.98 um.
 
 The line ports leave the die at the outer edge of each partition, ports 0 to 3
 on the west edge and ports 4 to 7 on the east edge, at the heights of the

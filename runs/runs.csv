@@ -24,3 +24,7 @@ link_port_eco_1,link_port,ECO on the routed database,5.5,0.0,6.6,0,0,15292.5,lin
 link_port_signoff_2,link_port,sign-off (FAIL: ir),5.5,0.0,6.6,0,0,15292.5,link_port_route_2.rst
 link_cluster_grt_2,link_cluster,global route (overflow kept),-234.1,-25024.0,-46.9,7360,,242156.9,link_cluster_route_2.rst
 link_cluster_final_1,link_cluster,GDS without detailed route,,,,7360,,242156.9,link_cluster_route_2.rst
+link_cluster_place_4,link_cluster,detailed placement (final partition views),-26.3,-52.4,-6.5,,,242091,link_cluster_route_3.rst
+link_cluster_cts_3,link_cluster,clock tree,-295.8,-69300.7,0.8,,,242430,link_cluster_route_3.rst
+link_cluster_grt_3,link_cluster,global route (overflow kept),-358.6,-98208.1,-43.4,1614,,242430,link_cluster_route_3.rst
+link_port_ir_1,link_port,ECO trial with supply straps (not carried),5.4,,10.0,,0,,link_port_ir_1.rst
