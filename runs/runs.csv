@@ -28,3 +28,6 @@ link_cluster_place_4,link_cluster,detailed placement (final partition views),-26
 link_cluster_cts_3,link_cluster,clock tree,-295.8,-69300.7,0.8,,,242430,link_cluster_route_3.rst
 link_cluster_grt_3,link_cluster,global route (overflow kept),-358.6,-98208.1,-43.4,1614,,242430,link_cluster_route_3.rst
 link_port_ir_1,link_port,ECO trial with supply straps (not carried),5.4,,10.0,,0,,link_port_ir_1.rst
+link_cluster_route_3,link_cluster,detailed route (9 iterations),,,,1614,2111,242430,link_cluster_route_3.rst
+link_cluster_final_2,link_cluster,final layout and merged GDS,-369.7,-97885.8,-36.7,1614,2111,242430,link_cluster_route_3.rst
+link_cluster_signoff_1,link_cluster,sign-off without drc power ir and function (PARTIAL),-370.7,,-703.9,,2111,242430,link_cluster_route_3.rst

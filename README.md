@@ -12,16 +12,20 @@ of the register ring.
 
 ![link_port routed](runs/link_port_route.png)
 
+![link_cluster routed](runs/link_cluster_route.png)
+
 The design is **not signed off**. The partition is routed to GDS, and its
 full sign-off run passes every check but the static drop (`ir`), which is
-listed in `signoff/pending`. The top has its clock tree, scan chains and a
-global route that still overflows at the partitions' pin edges. Its
-detailed route did not finish, so its GDS holds the partitions and the top's
-cells without the top's signal wires, and its timing is far from closed. A
-full sign-off run of the top on that layout printed 11 passing and 5 failing
-checks before the stop, with no verdict (run link_cluster_route_2). The RTL
-is frozen (specification section 14.1) at commit a1d04bb. Each figure below
-names its run and the commit whose flow made it.
+listed in `signoff/pending`. The top is rebuilt on the partition's final
+views and detailed-routed (run link_cluster_route_3): nine router iterations
+leave 2,111 violations, 92% of them at the two south corners of the spine,
+where the switch inputs' hold cells crowd the channels beside the partitions.
+Its GDS holds the partitions' final layout. A sign-off run of the top without
+DRC and the function checks fails setup (-371 ps at SS), hold (-37 ps at FF
+in functional mode, -704 ps in shift mode at the ring bridge), slew and the
+port-buffer rule; the function checks pass in CI. The RTL is frozen
+(specification section 14.1) at commit a1d04bb. Each figure below names its
+run and the commit whose flow made it.
 
 ## Targets and results
 
@@ -41,14 +45,15 @@ results.
 | `link_port` static drop | 1.0% | 2.08% VDD, 2.20% VSS (pending) | link_port_signoff_2, 50a2bf6 |
 | `link_port` DRC, LVS, routing | clean | clean (router: 0 violations) | link_port_signoff_2, 50a2bf6 |
 | `link_port` power, workload at TT | (no limit) | 131.3 mW | link_port_signoff_2, 50a2bf6 |
-| `link_cluster` setup and hold at SS, own paths | not negative | -234.1 ps setup, -46.9 ps hold at global route | link_cluster_route_2, 4a91d14 |
-| `link_cluster` mean insertion delay | about 300 ps | 833 ps SS (partition pins at 439 to 492 ps) | link_cluster_route_2, 4a91d14 |
-| Skew across a partition boundary | 30 ps | up to 157.7 ps | link_cluster_route_2, 4a91d14 |
+| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -370.7 ps SS (1,370 endpoints); hold -13.6 ps SS, -36.7 ps FF in func, -703.9 ps SS in shift | link_cluster_route_3, 01a999c |
+| `link_cluster` mean insertion delay | about 300 ps | 822 ps SS, 485 ps FF (partition pins at 400 to 486 ps SS) | link_cluster_route_3, 01a999c |
+| Skew across a partition boundary | 30 ps | up to 135.7 ps | link_cluster_route_3, 01a999c |
+| `link_cluster` detailed route | clean | 2,111 violations after 9 iterations; global route overflow 1,614 | link_cluster_route_3, 01a999c |
 | SLVT share | at most 25% of cells | 0.3% partition (placement) | link_port_cts_2, 0f4885f |
 | Partition starting utilization | 52% | 52.9% placed | link_port_cts_2, 0f4885f |
 | Partition size | about 25,000 cells (estimate) | 47,037 synthesized, 54,295 final | link_port_signoff_2, link_port_route_2, 50a2bf6 |
 | Partition outline | about 200 x 115 um | 220.2 x 126.6 um core | link_port_cts_2, 0f4885f |
-| Cluster outline | about 580 x 500 um | 632.3 x 563.0 um die, 180 um spine | link_cluster_place_3, 74fe7fd |
+| Cluster outline | about 580 x 500 um | 633.4 x 581.9 um die, 180 um spine | link_cluster_route_3, 7b3c31c |
 
 The partition is nearly twice the planned cell count. Its 7,468 flops and the
 two 256-bit CRC trees, the pool's free map and the flit builder's output
@@ -72,6 +77,19 @@ Closed in this state:
   register inside the 5% window, global route without overflow, detailed
   route without violation, an ECO stage on the routed database, and a
   full sign-off run in which 26 checks pass (run link_port_route_2);
+- the top rebuilt on the partition's final views, detailed-routed and
+  merged with the partition's GDS (run link_cluster_route_3); in its
+  sign-off run lock, design, size, structure, equiv, crossings, placement,
+  parasitics, corners and grid pass;
+- the top's gate-level simulation: the bench arms the design's assertions
+  once every partition is held in reset, and `signoff --only gatesim` on
+  the top passed 24 of 24;
+- flat timing of both levels' extracted layouts in both modes and all
+  three corners (run link_cluster_route_3): in func, setup -370.7 ps at SS
+  and hold -44.8 ps at FF; in shift, hold -703.9 ps at SS; these misses
+  are listed below;
+- the bus plan (`doc/bus_plan.rst`) generated from the detailed-routed top:
+  10,296 partition pins traced, none untraced;
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
   simulation, bus plan (`doc/bus_plan.rst`) and flat timing, each shown
@@ -80,42 +98,38 @@ Closed in this state:
 Open (`signoff/pending` lists the sign-off items):
 
 - `link_port` static drop, 2.08% and 2.20% against 1%, at the register
-  files' supply pins: the macro grid needs straps of its own over the
-  8.4 um register files, which changes the floorplan stage;
-- the top's clock plan: its registers sit 833 ps down the tree at SS
-  because each partition pin is reached about 460 ps from the clock port
-  and the partition adds 333 ps. With a minimum input delay of 0 from the
-  mean arrival, the 5% derate on that shared path costs about 130 ps of
-  setup and of hold on every switch link, and the boundary skew reaches
-  158 ps. Setup is -234 ps and hold -47 ps at global route;
-- the top's global route overflows (7,360) where top nets meet the
-  partitions' pin edges, whose gcells have no horizontal capacity left
-  over the blockage; the pass takes the route with its overflow and
-  without repair. Its detailed route was killed at the machine's memory
-  limit (28.6 GB at 10% of the first iteration) and not run again, so the
-  top's final database and GDS carry no signal wires on the top
-  (run link_cluster_route_2);
-- the top's sign-off run (link_cluster_route_2) fails macros (built with
-  the placed partition's LEF, 0.54 um narrower than the final one), lvs
-  (the mirrored partitions are off their place in the merged GDS),
-  gatesim (the pool's assertion fires at time 0 from random starts,
-  before the reset pipeline has carried the reset) and routing; its DRC
-  and timing checks had not finished;
-- the top's cell count is 49,239 after the tree, 8,198 of them hold
-  cells, against a plan of 38,000;
-- six mutants survive that no stimulus within the specification reaches
-  (run record bench_mutants_1);
-- flat timing has not run on extracted layouts of both levels, since the
-  top has no detailed route to extract (the script's failing cases were
-  run); the bus plan generator fails on the top after its tree (23 nets
-  split by repair buffers trace to two ends), so `doc/bus_plan.rst` is
-  still the one of the placed top;
-- CI takes 30 to 35 minutes, over the 20-minute aim.
+  files' supply pins. Each 8.36 um register file has one M5 strap pair over
+  it. An ECO trial with straps every 2 um over the memories read 0.63% and
+  0.64% (sign-off's drop scripts run by hand) but shorted VDD to a signal in
+  LVS; the wire clearing that mends it is written and not yet run through a
+  full ECO, so `ECO_MACRO_STRAPS` stays off (run link_port_ir_1);
+- the top's clock plan: its registers sit 822 ps down the tree at SS, since
+  each partition pin is reached 400 to 486 ps from the clock port and the
+  partition adds 357 ps. A switch input's minimum delay of 0 counts from the
+  mean arrival, and the 5% derate on that insertion costs about 90 ps at SS,
+  so hold repair put 9,533 hold cells on the switch inputs, and the worst of
+  them miss setup by 371 ps. The boundary skew reaches 136 ps;
+- the top's routing: the global route overflows by 1,614 and the detailed
+  route ends with 2,111 violations, nearly all in the channels between the
+  outer south banks and their partitions, where the hold cells stand;
+- the top's shift mode: hold misses by up to 704 ps between the ring
+  bridge's `ring_clk` and `link_clk` registers, whose trees differ by about
+  700 ps, and on the `ring_out` pins;
+- the top's electrical checks: slew over 320 ps on 561 pins at SS (the
+  worst a scan-out buffer driving across the spine, 981 ps), and 4,194
+  ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is set;
+- the top's DRC, power and drop checks and its sign-off of the function
+  checks on the routed layout were not run in this pass (the function checks
+  pass in CI on the RTL);
+- eight drawn mutants survive in the mutants check, which passes its bars
+  (CI of commit 3d319bd); run record bench_mutants_1 discusses the
+  survivors of its own run;
+- CI takes about 30 minutes, over the 20-minute aim.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs in about 30
-to 35 minutes on 4 threads (35 minutes for commit 4a91d14 from a clean
+to 35 minutes on 4 threads (34 minutes for commit 3d319bd from a clean
 clone, with other runs on the machine):
 
 - `signoff run signoff/link_cluster.toml --only lock,design,bench,coverage,mutants`,
