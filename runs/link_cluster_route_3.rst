@@ -248,7 +248,19 @@ Flat setup at SS equals the top's own sign-off figure, since the worst path
 is the top's. Flat hold at FF in func is 8.1 ps worse than with the
 partition's views (-36.7 ps), because paths into and out of a partition
 see its real clock tree there. The partition's registers reach their mean
-arrival at 718 to 771 ps at SS, against 822 ps at the top's.
+arrival 57 to 103 ps before the top's at SS (``u_port6`` 1 ps after), so
+the boundary skew that the top's clock report gives is seen flat as well.
+The script ends with FAIL on the misses above (``make flat-timing``, six
+sessions of 8 to 11 minutes).
+
+The summary also sets the partition's port budgets against the flat slack
+on each side of the boundary (``runs/link_cluster_flat_1.txt``, section
+3). At SS in func the worst groups are the ring and scan inputs of a
+partition (-214.9 ps flat, from ``spine_ring_frame[33]`` into
+``u_port7``'s ring node), the reset pipeline into ``u_port3`` (-120.5 ps)
+and the line inputs (-45.2 ps setup, -13.8 ps hold at ``u_port6``); the
+switch links keep 103 ps of setup into a partition and 324 ps out of it,
+but miss hold by 5.6 ps out of ``u_port2``.
 
 9 Next
 ======

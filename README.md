@@ -87,7 +87,8 @@ Closed in this state:
 - flat timing of both levels' extracted layouts in both modes and all
   three corners (run link_cluster_route_3): in func, setup -370.7 ps at SS
   and hold -44.8 ps at FF; in shift, hold -703.9 ps at SS; these misses
-  are listed below;
+  are listed below, and the partition's port budgets with the flat slack
+  on each side of the boundary are in `runs/link_cluster_flat_1.txt`;
 - the bus plan (`doc/bus_plan.rst`) generated from the detailed-routed top:
   10,296 partition pins traced, none untraced;
 - own checks: four-state reset simulation, register-stage count of every
