@@ -23,7 +23,8 @@ where the switch inputs' hold cells crowd the channels beside the partitions.
 Its GDS holds the partitions' final layout. A sign-off run of the top without
 DRC and the function checks fails setup (-371 ps at SS), hold (-37 ps at FF
 in functional mode, -704 ps in shift mode at the ring bridge), slew and the
-port-buffer rule; the function checks pass in CI. The RTL is frozen
+port-buffer rule, and its LVS was killed by the memory limit; the function
+checks pass in CI. The RTL is frozen
 (specification section 14.1) at commit a1d04bb. Each figure below names its
 run and the commit whose flow made it.
 
@@ -80,7 +81,7 @@ Closed in this state:
 - the top rebuilt on the partition's final views, detailed-routed and
   merged with the partition's GDS (run link_cluster_route_3); in its
   sign-off run lock, design, size, structure, equiv, crossings, placement,
-  parasitics, corners and grid pass;
+  parasitics, corners, grid and macros pass;
 - the top's gate-level simulation: the bench arms the design's assertions
   once every partition is held in reset, and `signoff --only gatesim` on
   the top passed 24 of 24;
