@@ -96,14 +96,19 @@ route-%:
 	$(call flow_make,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(call flow_results,$*)/5_route.odb $(call flow_work,$*)/routed.odb
 
-# Timing repair on the routed database with extracted parasitics. It
-# reads the routed database as saved by route-%, so it can run again,
-# and replaces 5_route.odb, which the final stage reads.
+# Timing repair on the routed database with extracted parasitics, then
+# a Vt swap of the drivers still over the slew limit once the repaired
+# nets are routed. It reads the routed database as saved by route-%, so
+# it can run again, and replaces 5_route.odb, which the final stage
+# reads.
 eco-%:
 	cp $(call flow_work,$*)/routed.odb $(call flow_results,$*)/5_4_eco_in.odb
 	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/extract_spef.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract STAGE_DB=5_4_eco_in.odb)
 	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/extract_spef.tcl \
+	    RUN_LOG_NAME_STEM=5_5_extract STAGE_DB=5_route.odb)
+	$(call flow_make,$*,run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap)
 	cp $(call flow_results,$*)/5_route.odb $(call flow_work,$*)/eco.odb
 
 final-%:

@@ -49,6 +49,7 @@ rebuild-link_port:
 	    -- $(MAKE) route-link_port
 	$(STAGE) port-eco $(PORT_WORK)/eco.odb $(PORT_WORK)/routed.odb $(PORT_CONFIG) \
 	    flow/scripts/extract_spef.tcl flow/scripts/eco_repair.tcl flow/scripts/pdn_repair.tcl \
+	    flow/scripts/macro_straps.tcl flow/scripts/clear_under_supply.tcl flow/scripts/eco_swap.tcl \
 	    -- $(MAKE) eco-link_port
 	$(STAGE) port-final $(PORT_WORK)/final.odb $(PORT_WORK)/eco.odb $(PORT_CONFIG) \
 	    -- $(MAKE) final-link_port
@@ -94,5 +95,5 @@ signoff-link_port signoff-link_cluster: signoff-%:
 
 # Flat timing reads both sign-off runs' layouts and parasitics
 own-checks: check-xprop check-latency check-vt check-floorplan \
-            check-scan-link_port check-scan-link_cluster bus-plan
+            check-scan-link_port check-scan-link_cluster bus-plan check-top-drop
 	$(MAKE) --no-print-directory flat-timing

@@ -145,12 +145,11 @@ export ECO_HOLD_MARGIN           = 10
 export ECO_SLEW_MARGIN           = 10
 
 # Extra M5 straps over the register files and in the channels between
-# macros (macro_straps.tcl). A trial on the routed partition lowered the
-# static drop from 2.08% and 2.20% to 0.63% and 0.64%, read with
-# sign-off's drop scripts run by hand, but its layout shorted VDD to
-# loop_data[160] in LVS: the detailed route left that net's M5 wire on
-# the track of a new strap and reported no violation. Signal wires near
-# the new shapes are now destroyed ahead of the route
-# (clear_under_supply.tcl), which is not yet tried through a full ECO.
-# The trial's detailed route took 48 minutes against 19.
-export ECO_MACRO_STRAPS         ?= 0
+# macros (macro_straps.tcl). With one strap pair over each 8.36 um
+# register file, sign-off read 2.08% and 2.20% of static drop against
+# 1% (link_port_route_2). Signal wires near the new shapes are
+# destroyed ahead of the ECO's detailed route (clear_under_supply.tcl),
+# since a first trial left one under a new strap, unreported, and LVS
+# found the short (link_port_ir_1). The ECO's detailed route then takes
+# about an hour.
+export ECO_MACRO_STRAPS         ?= 1
