@@ -4,7 +4,7 @@
 
 CHECK_DIR := build/checks
 
-.PHONY: check-xprop check-latency check-vt
+.PHONY: check-xprop check-latency check-vt check-top-drop
 
 # ----------------------------------------------------------------------
 # Unknown outputs after reset
@@ -63,4 +63,36 @@ check-vt:
 	    grep -q '^FAIL  check-vt' $(CHECK_DIR)/vt/check_vt.log || \
 	        echo "FAIL  check-vt  openroad exited with $$status, log $(CHECK_DIR)/vt/check_vt.log"; \
 	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
+# Static drop of the top grid
+# ----------------------------------------------------------------------
+
+# Stands in for the sign-off drop check at the top, which puts each
+# partition's current on one node (see signoff/pending). The powers come
+# from the last sign-off runs of both levels. The top's layout of
+# link_cluster_route_3, whose M8 straps stood 50 um apart, shows the
+# check failing:
+#   make check-top-drop TOP_DROP_ODB=FILE.odb
+TOP_DROP_ODB    ?= build/link_cluster/results/asap7/link_cluster/base/6_final.odb
+TOP_DROP_LIMIT  ?= 2.0
+TOP_POWER_JSON  ?= build/signoff/link_cluster/report.json
+PORT_POWER_JSON ?= build/signoff/link_port/report.json
+
+check-top-drop:
+	@mkdir -p $(CHECK_DIR)/drop
+	@for file in $(TOP_DROP_ODB) $(TOP_POWER_JSON) $(PORT_POWER_JSON); do \
+	    if [ ! -f "$$file" ]; then echo "FAIL  top-drop  $$file not found"; exit 1; fi; \
+	done; \
+	total=$$(python3 scripts/report_figure.py $(TOP_POWER_JSON) power_mw) || { echo "FAIL  top-drop  no power_mw in $(TOP_POWER_JSON)"; exit 1; }; \
+	port=$$(python3 scripts/report_figure.py $(PORT_POWER_JSON) power_mw) || { echo "FAIL  top-drop  no power_mw in $(PORT_POWER_JSON)"; exit 1; }; \
+	echo "power: $$total mW in all, $$port mW a partition"; \
+	timeout 1800 openroad -python -exit -no_splash scripts/top_drop.py $(TOP_DROP_ODB) $$total $$port $(TOP_DROP_LIMIT) \
+	    > $(CHECK_DIR)/drop/top_drop.log 2>&1; \
+	status=$$?; \
+	grep -E '^(top_drop:|PASS|FAIL)' $(CHECK_DIR)/drop/top_drop.log; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECK_DIR)/drop/top_drop.log || \
+	        [ $$(grep -c '^PASS  top-drop' $(CHECK_DIR)/drop/top_drop.log) -ne 2 ]; then \
+	    echo "FAIL  top-drop  exit $$status, log $(CHECK_DIR)/drop/top_drop.log"; exit 1; \
 	fi
