@@ -117,11 +117,14 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 # ----------------------------------------------------------------------
 
 # scan_in and scan_out carry nothing while scan_en is low and have no
-# outside timing in functional mode. Bound their wires to one link cycle
-# so that nothing is left open, and time them fully in shift.
-set_max_delay 941 -ignore_clock_latency -from $scan_input
+# outside timing in functional mode. Their wires are bounded to the
+# 3.0 ns that every port has in shift, so that nothing is left open, and
+# shift times them fully. One link cycle was too short for the chain
+# end of u_port3 and u_port4, 500 um from the south edge
+# (link_cluster_signoff_1).
+set_max_delay 3000 -ignore_clock_latency -from $scan_input
 set_false_path -hold -from $scan_input
-set_max_delay 941 -ignore_clock_latency -to $scan_output
+set_max_delay 3000 -ignore_clock_latency -to $scan_output
 set_false_path -hold -to $scan_output
 
 # ----------------------------------------------------------------------

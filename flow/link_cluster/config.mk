@@ -122,14 +122,17 @@ export CTS_BUF_LIST      = BUFx12_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_TRUNK_STEP  = 90.0
+export CLOCK_DELAY_STEP  = 34.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(ROOT)/flow/link_cluster/cts_repair.tcl
 export FLOW_SDC_FILE     = $(ROOT)/constraints/link_cluster.flow.sdc
 export FUNC_SDC_FILE     = $(ROOT)/constraints/link_cluster.func.sdc
 export CTS_SNAPSHOTS     = 1
 
-# Hold is repaired 10 ps above the SDC's uncertainty, as in the
-# partition, because flat timing reads hold a few ps worse
+# One delay buffer gives 33.8 ps at SS ahead of a clock gate or the
+# register root (link_cluster_cts_3). Hold is repaired 10 ps above the
+# SDC's uncertainty, as in the partition, because flat timing reads hold
+# a few ps worse.
 export HOLD_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------

@@ -7,6 +7,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set ::clock_tree_built 1
 
+# Clock wires are estimated as M5, as in the clock report, whose skew
+# at this stage came within 4 ps of the routed one (161.7 against
+# 165.7 ps at SS, link_cluster_route_3). The flow's default clock wire
+# has 2.7 times the resistance.
+set_wire_rc -clock -layer M5
+
 proc place_buffer {name master x y} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -22,24 +28,30 @@ proc clock_net {name} {
 }
 
 # ----------------------------------------------------------------------
-# South boundary registers
+# Free registers of the banks
 # ----------------------------------------------------------------------
 
 # The builder balances the registers behind a clock gate against the
-# free ones coarsely, and the few free registers of each south bank
-# (valid, lane, ready and credit) ended up to 90 ps after the bank's
-# gated ones. They are port registers, which must stay within 47 ps of
-# the mean. Each bank's free registers get a branch of their own from the
-# gate's clock input, one buffer for the gate, one for each buffer level
-# below it and one for the longer leaf wires of the gated registers, so
-# that they arrive with the gated registers.
+# free ones coarsely, and the few free registers of each bank (valid,
+# lane, ready and credit) ended up to 90 ps after the bank's gated ones
+# in the south banks and up to 146 ps at FF in the stations, where a
+# data register shifts into the valid register. Each bank's free
+# registers get a branch of their own from the gate's clock input, one
+# buffer for the gate, one for each buffer level below it and one for
+# the longer leaf wires of the gated registers, so that they arrive with
+# the gated registers.
+proc bank_of {name} {
+    if {[regexp {^(u_south\d\.u_[rt]x|u_station_[rt]x_[ab]\d)\.} $name -> bank]} { return $bank }
+    return ""
+}
 proc clock_loads {net} {
     return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
 
 set banks [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_south\d\.u_[rt]x)\.} [$inst getName] -> bank] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set bank [bank_of [$inst getName]]
+    if {$bank ne "" && [string match SDFH* [[$inst getMaster] getName]]} {
         dict lappend banks $bank $inst
     }
 }
@@ -116,7 +128,83 @@ dict for {bank flops} $banks {
         }
     }
 }
-utl::info FLW 1066 "South boundary: $moved free registers on branches of their own"
+utl::info FLW 1066 "Banks: $moved free registers on branches of their own"
+
+# ----------------------------------------------------------------------
+# Bank balance
+# ----------------------------------------------------------------------
+
+# The builder takes each clock gate as a sink, not the registers behind
+# it, and the repair of long clock wires adds buffers on a few branches
+# only. The banks' means spread over 117 ps at FF (link_cluster_cts_3),
+# and the south banks came out up to 70 ps after the mean of all
+# registers, which the switch inputs' hold counts from. Every bank is
+# brought to the latest group by delay buffers ahead of its gate and its
+# free registers' branch. The registers outside the banks (ring, reset
+# and bridge) form one more group, which hangs from the builder's own
+# register tree and is delayed ahead of that tree's root.
+proc group_means {} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure link_clk] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+        set bank [bank_of [sta::get_full_name $pin]]
+        dict lappend times [expr {$bank eq "" ? "other" : $bank}] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return [dict map {group values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+proc delay_bank {bank count} {
+    set block [ord::get_db_block]
+    if {$bank eq "other"} {
+        set gate [$block findInst clkbuf_regs_0_link_clk]
+        if {$gate eq "NULL"} { utl::error FLW 1068 "No root clkbuf_regs_0_link_clk of the register tree" }
+        set clock [$gate findITerm A]
+    } else {
+        set gate  [$block findInst $bank.u_beat_gate.u_icg]
+        set clock [$gate findITerm CLK]
+    }
+    set name  [string map {. _} $bank]
+    set head  [$block findInst clock_free_${name}_0]
+    lassign [$gate getLocation] x y
+    set tail  [$clock getNet]
+    set first 1
+    while {[$block findInst clock_bank_${name}_$first] ne "NULL"} { incr first }
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set inst [place_buffer clock_bank_${name}_$index $::env(CLOCK_DELAY_BUFFER) $x $y]
+        set net  [clock_net clock_bank_${name}_net_$index]
+        [$inst findITerm A] connect $tail
+        [$inst findITerm Y] connect $net
+        set tail $net
+    }
+    $clock disconnect
+    $clock connect $tail
+    if {$head ne "NULL"} {
+        set input [$head findITerm A]
+        $input disconnect
+        $input connect $tail
+    }
+}
+
+# The buffers' own loads move the other banks a little, so a second
+# pass tops up any bank still early by more than half a step.
+set means  [group_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+set added  0
+foreach pass {1 2} {
+    dict for {bank mean} $means {
+        set count [expr {int(round(($target - $mean) / $::env(CLOCK_DELAY_STEP)))}]
+        if {$count > 0} {
+            delay_bank $bank $count
+            incr added $count
+        }
+    }
+    set means [group_means]
+}
+set order [lsort -real -stride 2 -index 1 $means]
+utl::info FLW 1067 [format "Bank balance: %d delay buffers, group means spread %.1f ps before and %.1f ps after at SS, from %s %.1f to %s %.1f ps" \
+    $added $spread [expr {[lindex $order end] - [lindex $order 1]}] {*}[lrange $order 0 1] {*}[lrange $order end-1 end]]
 
 # ----------------------------------------------------------------------
 # Trunk
@@ -320,6 +408,50 @@ utl::info FLW 1077 [format "Delay ahead of the %s: %d %s, %.1f ps a buffer at SS
     $delayed $length $::env(CLOCK_DELAY_BUFFER) $stage_delay]
 
 # ----------------------------------------------------------------------
+# Ring clock in shift
+# ----------------------------------------------------------------------
+
+# In shift both clock ports carry scan_clk, and the bridge's ring_clk
+# registers shift into link_clk registers and drive ring_out_*. Their
+# own tree is about 120 ps long against about 870 ps on link_clk, so
+# shift hold missed by 704 ps at SS (link_cluster_signoff_1). A chain of
+# delay buffers at the ring_clk port brings them to the link_clk
+# registers' mean. In func the clocks are asynchronous and the ring
+# ports have 2.5 ns, so the longer tree costs nothing there.
+proc clock_mean {clock} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {[dict get $means slow] * 1e12}]
+}
+
+# Each buffer's delay depends on its wire, so a second pass tops up what
+# the first left
+set ring_port  [[$block findBTerm ring_clk] getNet]
+set ring_loads [$ring_port getITerms]
+set ring_x     [[[$block findBTerm ring_clk] getBBox] xMin]
+set ring_y     [expr {[[[$block findBTerm ring_clk] getBBox] yMax] + [ord::microns_to_dbu 2.0]}]
+set ring_gap   [expr {[clock_mean link_clk] - [clock_mean ring_clk]}]
+set gap        $ring_gap
+set tail       $ring_port
+set ring_count 0
+foreach pass {1 2} {
+    set count [expr {max(0, int(round($gap / $::env(CLOCK_DELAY_STEP))))}]
+    foreach iterm $ring_loads { $iterm disconnect }
+    for {set index [expr {$ring_count + 1}]} {$index <= $ring_count + $count} {incr index} {
+        set inst [place_buffer clock_ring_delay_$index $::env(CLOCK_DELAY_BUFFER) $ring_x $ring_y]
+        set net  [clock_net clock_ring_delay_net_$index]
+        [$inst findITerm A] connect $tail
+        [$inst findITerm Y] connect $net
+        set tail $net
+    }
+    foreach iterm $ring_loads { $iterm connect $tail }
+    incr ring_count $count
+    set gap [expr {[clock_mean link_clk] - [clock_mean ring_clk]}]
+}
+utl::info FLW 1079 [format "Ring clock: %d delay buffers for a gap of %.1f ps at SS, %.1f ps left" \
+    $ring_count $ring_gap $gap]
+
+# ----------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------
 
@@ -348,16 +480,45 @@ estimate_parasitics -placement
 # partition pin is the partition's own budget.
 set_dont_touch [get_nets line*]
 
-# Every switch input needs about 90 ps of hold delay at SS. Its minimum
-# delay of 0 counts from the registers' mean arrival, which the timer
-# reaches through a reference pin without crossing credit for the common
-# clock path, so 5% of the whole insertion on both sides is lost. The
-# platform's two smaller delay cells are freed for the hold repair, since
-# plain buffers would need several times as many cells. HB4xp67 stays
-# barred: two of them took 370 ps at SS and broke the same inputs' setup.
+# The switch inputs need hold delay. Their minimum delay of 0 counts
+# from the registers' mean arrival, which the timer reaches through a
+# reference pin without crossing credit for the common clock path, so
+# 5% of the whole insertion on both sides is lost. The platform's two
+# smaller delay cells are freed for the hold repair, since plain buffers
+# would need several times as many cells. HB4xp67 stays barred: two of
+# them took 370 ps at SS and broke the same inputs' setup. A hold
+# repair on the global route's parasitics took about 2 s a cell
+# (link_cluster_grt_4), so it stays on the placement estimate here, and
+# the routed layout gets the last repair.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
 repair_timing_helper -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+
+# The banks stand in exclusive fences, so a hold cell outside its bank's
+# group was legalized into the 2 um channels beside the fence. There
+# 9,533 of them crowded the spine's south corners, and their wires gave
+# each about 150 ps at SS against 45 ps unloaded (link_cluster_route_3).
+# Each hold cell joins the group of the register that its chain ends at,
+# and the fences' density of 0.45 leaves the room.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    set cell $inst
+    set load ""
+    for {set step 0} {$step < 16} {incr step} {
+        set net [[$cell findITerm Y] getNet]
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+        }
+        if {$load eq "" || ![string match hold* [$load getName]]} break
+        set cell $load
+    }
+    if {$load eq "" || [$load getGroup] eq "NULL"} continue
+    [$load getGroup] addInst $inst
+    incr joined
+}
+utl::info FLW 1081 "$joined hold cells joined the fence of the register they feed"
 
 # The flow clears DETAIL_PLACEMENT_ARGS at this stage, so the reach
 # comes under a name of its own

@@ -19,6 +19,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ----------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------
+
+# Setup and slew on the global route's parasitics. Hold stays as the
+# clock tree stage repaired it, since a hold repair here took about 2 s
+# a cell (link_cluster_grt_4).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+repair_timing_helper -setup -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement -max_displacement $::env(LEGALIZE_REACH)
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+utl::info FLW 1080 "Placement violations after repair [check_placement -verbose]."
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
