@@ -9,6 +9,12 @@
 # rebuilt checkout over a kept build folder resumes where it differs.
 
 STAGE         = bash scripts/stage.sh
+
+# The layouts of record are made on 8 threads, and a run repeats exactly
+# only at the thread count it was made with
+RELEASE_CORES = 8
+RELEASE_MAKE  = $(MAKE) FLOW_CORES=$(RELEASE_CORES)
+
 PORT_WORK     = build/link_port
 PORT_RESULTS  = $(PORT_WORK)/results/asap7/link_port/base
 TOP_STAGEWORK = build/link_cluster
@@ -31,31 +37,31 @@ signoff: rebuild-link_port rebuild-link_cluster
 
 rebuild-link_port:
 	$(STAGE) port-synth $(PORT_WORK)/synth.v $(PORT_RTL) $(PORT_CONFIG) flow/scripts/synth_rvt.tcl \
-	    -- bash -c "$(MAKE) flow-link_port FLOW_TARGET=clean_synth && $(MAKE) synth-link_port"
+	    -- bash -c "$(RELEASE_MAKE) flow-link_port FLOW_TARGET=clean_synth && $(RELEASE_MAKE) synth-link_port"
 	$(STAGE) port-floorplan $(PORT_WORK)/floorplan.odb $(PORT_WORK)/synth.v $(PORT_CONFIG) \
 	    flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl flow/scripts/make_tracks.tcl \
 	    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/m6_straps.tcl \
 	    flow/scripts/pin_place.tcl flow/scripts/post_pdn.tcl \
-	    -- $(MAKE) floorplan-link_port FLOORPLAN_TARGET=do-floorplan
+	    -- $(RELEASE_MAKE) floorplan-link_port FLOORPLAN_TARGET=do-floorplan
 	$(STAGE) port-place $(PORT_WORK)/placed.odb $(PORT_WORK)/floorplan.odb $(PORT_CONFIG) \
 	    flow/scripts/global_connect.tcl flow/scripts/place_repair.tcl \
-	    -- $(MAKE) place-link_port PLACE_TARGET=do-place
+	    -- $(RELEASE_MAKE) place-link_port PLACE_TARGET=do-place
 	$(STAGE) port-cts $(PORT_WORK)/cts.odb $(PORT_WORK)/placed.odb $(PORT_CONFIG) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/scan_stitch.tcl flow/scripts/cts_repair.tcl \
-	    -- $(MAKE) cts-link_port
+	    -- $(RELEASE_MAKE) cts-link_port
 	$(STAGE) port-grt $(PORT_WORK)/grt.odb $(PORT_WORK)/cts.odb $(PORT_CONFIG) flow/scripts/route_layers.tcl \
-	    -- $(MAKE) grt-link_port
+	    -- $(RELEASE_MAKE) grt-link_port
 	$(STAGE) port-route $(PORT_WORK)/routed.odb $(PORT_WORK)/grt.odb $(PORT_CONFIG) \
-	    -- $(MAKE) route-link_port
+	    -- $(RELEASE_MAKE) route-link_port
 	$(STAGE) port-eco $(PORT_WORK)/eco.odb $(PORT_WORK)/routed.odb $(PORT_CONFIG) \
 	    flow/scripts/extract_spef.tcl flow/scripts/eco_repair.tcl flow/scripts/pdn_repair.tcl \
 	    flow/scripts/macro_straps.tcl flow/scripts/clear_under_supply.tcl flow/scripts/eco_swap.tcl \
-	    -- $(MAKE) eco-link_port
+	    -- $(RELEASE_MAKE) eco-link_port
 	$(STAGE) port-final $(PORT_WORK)/final.odb $(PORT_WORK)/eco.odb $(PORT_CONFIG) \
-	    -- $(MAKE) final-link_port
+	    -- $(RELEASE_MAKE) final-link_port
 	$(STAGE) port-views $(PORT_WORK)/views/link_port_fast.lib $(PORT_WORK)/final.odb $(PORT_WORK)/final.gds \
 	    flow/link_cluster/abstract.tcl constraints/link_port.func.sdc \
-	    -- $(MAKE) abstract-link_port ABSTRACT_FROM=6_final
+	    -- $(RELEASE_MAKE) abstract-link_port ABSTRACT_FROM=6_final
 
 # ----------------------------------------------------------------------
 # Top
@@ -67,21 +73,21 @@ TOP_SCRIPTS  = $(wildcard flow/link_cluster/*.tcl)
 rebuild-link_cluster:
 	$(STAGE) top-synth $(TOP_WORK_DIR)/synth.v $(PORT_RTL) $(TOP_CONFIG) $(PORT_WORK)/views/link_port.lef \
 	    flow/link_cluster/synth.tcl \
-	    -- bash -c "$(MAKE) flow-link_cluster FLOW_TARGET=clean_synth && $(MAKE) synth-link_cluster"
+	    -- bash -c "$(RELEASE_MAKE) flow-link_cluster FLOW_TARGET=clean_synth && $(RELEASE_MAKE) synth-link_cluster"
 	$(STAGE) top-floorplan $(TOP_WORK_DIR)/floorplan.odb $(TOP_WORK_DIR)/synth.v $(TOP_CONFIG) $(TOP_SCRIPTS) \
-	    -- $(MAKE) floorplan-link_cluster FLOORPLAN_TARGET=do-floorplan
+	    -- $(RELEASE_MAKE) floorplan-link_cluster FLOORPLAN_TARGET=do-floorplan
 	$(STAGE) top-place $(TOP_WORK_DIR)/placed.odb $(TOP_WORK_DIR)/floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
-	    -- $(MAKE) place-link_cluster PLACE_TARGET=do-place
+	    -- $(RELEASE_MAKE) place-link_cluster PLACE_TARGET=do-place
 	$(STAGE) top-cts $(TOP_WORK_DIR)/cts.odb $(TOP_WORK_DIR)/placed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    $(PORT_WORK)/views/link_port_slow.lib $(PORT_WORK)/views/link_port_fast.lib \
-	    -- $(MAKE) cts-link_cluster
+	    -- $(RELEASE_MAKE) cts-link_cluster
 	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) \
-	    -- $(MAKE) grt-link_cluster
+	    -- $(RELEASE_MAKE) grt-link_cluster
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
-	    -- $(MAKE) route-link_cluster
+	    -- $(RELEASE_MAKE) route-link_cluster
 	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
 	    $(PORT_RESULTS)/6_final.gds \
-	    -- $(MAKE) final-link_cluster
+	    -- $(RELEASE_MAKE) final-link_cluster
 
 # ----------------------------------------------------------------------
 # Sign-off runs and own checks
