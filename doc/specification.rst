@@ -925,7 +925,20 @@ measured. The longest branch, to ``u_port3`` and ``u_port4``, is about 520 um.
 south of the spine. It has no timing relation to ``link_clk``, and the only
 crossings are the handshake of the bridge and the reset synchronizers, each
 through ``synchronizer``. In ``shift`` both clock pins carry ``scan_clk`` on
-the same trees.
+the same trees, and the bridge's ``ring_clk`` registers shift into ``link_clk``
+registers and drive ``ring_out_*``. The ``ring_clk`` tree therefore starts with
+a chain of delay buffers at its port that brings its registers' mean arrival
+to that of the ``link_clk`` registers, within one buffer's delay. In ``func``
+the two clocks are unrelated and the ring ports have 2.5 ns, so the longer
+tree costs nothing there.
+
+The tree builder takes each clock gate as one sink and balances the registers
+behind it against the free ones only coarsely. Each register bank of the spine
+(the south boundary's and the stations') is therefore balanced as a whole: its
+free registers (valid, lane, ready and credit) get a branch of their own from
+the gate's clock input, and every bank is delayed to the latest bank's mean
+by delay buffers ahead of its gate and that branch. The hold cells of the
+switch inputs stand inside the fence of the bank whose register they feed.
 
 Every register is in a scan chain. Each partition has four chains. The top
 joins chain i of the four partitions in a column into one chain, which gives
@@ -954,10 +967,20 @@ top 11         146               not inverted
 
 The partition grid has M1 and M2 rails and straps on M5 (vertical) and M6
 (horizontal). Its supply pins are the M6 straps. The M5 straps cross the
-memories and tap their M4 supply pins. The top grid is a mesh on M8 and M9, fed
-from bump sites given as sources. It reaches the partitions' M6 pins through
-vias on M7, and it feeds the spine's own rails and straps, which follow the
-partition pattern.
+memories and tap their M4 supply pins; each register file has strap pairs
+about every 2 um over it, added on the routed partition. The top grid is a
+mesh on M7, M8 and M9, fed from bump sites given as sources. M9 straps of
+1.6 um run under the bumps, which stand on a 45 um grid for each net (VDD
+shifted by 22.5 um in both directions against VSS). M8 straps of 1.8 um stand
+every 12 um, and M7 straps every 21.6 um for each net. M7 reaches the
+partitions' M6 pins through vias, and the grid feeds the spine's own rails
+and straps, which follow the partition pattern.
+
+The sign-off drop check of the top gives each partition's current to one node
+at the partition's centre. The project's own check of the top grid
+(``make check-top-drop``) spreads each partition's current over its M6 to M7
+via arrays and the spine's current over the rest, and holds the top's share
+below.
 
 Static drops of the two levels add, so the 3% limit is shared out as in the
 following table (millivolts at the nominal 0.7 V).
@@ -1078,7 +1101,10 @@ inside the partition. The 360 ps outside must cover the clock-to-output of
 the shared register and the branch of its buffer tree to the partition pin,
 which is about 380 um of repeated wire. ``scan_in`` and ``scan_out`` chain
 from partition to partition in the same way as the ring and take the ring's
-budgets in functional mode.
+budgets in functional mode. At the top, the ``scan_in`` and ``scan_out`` ports
+carry nothing in functional mode; their wires there are bounded by the 3.0 ns
+that every port has in ``shift``, since the chain ends of ``u_port3`` and
+``u_port4`` lie about 500 um from the south edge.
 
 11.4 Budgets
 ------------
