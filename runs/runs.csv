@@ -31,3 +31,9 @@ link_port_ir_1,link_port,ECO trial with supply straps (not carried),5.4,,10.0,,0
 link_cluster_route_3,link_cluster,detailed route (9 iterations),,,,1614,2111,242430,link_cluster_route_3.rst
 link_cluster_final_2,link_cluster,final layout and merged GDS,-369.7,-97885.8,-36.7,1614,2111,242430,link_cluster_route_3.rst
 link_cluster_signoff_1,link_cluster,sign-off without drc power ir and function (PARTIAL),-370.7,,-703.9,,2111,242430,link_cluster_route_3.rst
+link_cluster_signoff_2,link_cluster,sign-off drc lvs power ir (FAIL),,,,,,242430,link_cluster_signoff_2.rst
+link_cluster_grt_4,link_cluster,global route trial (hold repair stopped),,,,0,,,link_cluster_cts_4.rst
+link_cluster_cts_4,link_cluster,clock tree trial (bank balance and ring chain),,,,,,,link_cluster_cts_4.rst
+link_cluster_cts_5,link_cluster,clock tree trial (new grid),,-96207,,,,,link_cluster_cts_4.rst
+link_cluster_cts_6,link_cluster,clock tree trial (hold cells in fences),-296.6,-3405,0.48,,,,link_cluster_cts_4.rst
+link_cluster_grt_6,link_cluster,global route before repair (stopped with the machine),,,,1743,,,link_cluster_cts_4.rst
