@@ -81,11 +81,11 @@ rebuild-link_cluster:
 	$(STAGE) top-cts $(TOP_WORK_DIR)/cts.odb $(TOP_WORK_DIR)/placed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    $(PORT_WORK)/views/link_port_slow.lib $(PORT_WORK)/views/link_port_fast.lib \
 	    -- $(RELEASE_MAKE) cts-link_cluster
-	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) \
+	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    -- $(RELEASE_MAKE) grt-link_cluster
-	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
+	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    -- $(RELEASE_MAKE) route-link_cluster
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
 	    -- $(RELEASE_MAKE) final-link_cluster
 
