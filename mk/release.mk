@@ -70,7 +70,11 @@ rebuild-link_port:
 TOP_WORK_DIR = build/link_cluster
 TOP_SCRIPTS  = $(wildcard flow/link_cluster/*.tcl)
 
-rebuild-link_cluster:
+# The top in three steps, so that a trial can stop at placement or at
+# the global route, where ideas are judged
+.PHONY: rebuild-link_cluster-place rebuild-link_cluster-grt
+
+rebuild-link_cluster-place:
 	$(STAGE) top-synth $(TOP_WORK_DIR)/synth.v $(PORT_RTL) $(TOP_CONFIG) $(PORT_WORK)/views/link_port.lef \
 	    flow/link_cluster/synth.tcl \
 	    -- bash -c "$(RELEASE_MAKE) flow-link_cluster FLOW_TARGET=clean_synth && $(RELEASE_MAKE) synth-link_cluster"
@@ -78,11 +82,15 @@ rebuild-link_cluster:
 	    -- $(RELEASE_MAKE) floorplan-link_cluster FLOORPLAN_TARGET=do-floorplan
 	$(STAGE) top-place $(TOP_WORK_DIR)/placed.odb $(TOP_WORK_DIR)/floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    -- $(RELEASE_MAKE) place-link_cluster PLACE_TARGET=do-place
+
+rebuild-link_cluster-grt: rebuild-link_cluster-place
 	$(STAGE) top-cts $(TOP_WORK_DIR)/cts.odb $(TOP_WORK_DIR)/placed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    $(PORT_WORK)/views/link_port_slow.lib $(PORT_WORK)/views/link_port_fast.lib \
 	    -- $(RELEASE_MAKE) cts-link_cluster
 	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    -- $(RELEASE_MAKE) grt-link_cluster
+
+rebuild-link_cluster: rebuild-link_cluster-grt
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	    -- $(RELEASE_MAKE) route-link_cluster
 	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
