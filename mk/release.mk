@@ -68,7 +68,17 @@ rebuild-link_port:
 # ----------------------------------------------------------------------
 
 TOP_WORK_DIR = build/link_cluster
-TOP_SCRIPTS  = $(wildcard flow/link_cluster/*.tcl)
+
+# Hook scripts by the stage that runs them, so that a change to the
+# clock tree's script does not place the top again
+TOP_DIR               = flow/link_cluster
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_DIR)/,die_size.tcl partition_place.tcl pdn.tcl pin_place.tcl) \
+                        flow/scripts/make_tracks.tcl
+TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl test_nets.tcl place_repair.tcl report_timing.tcl)
+TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl cts_repair.tcl \
+                        clock_report.tcl view_latency.tcl)
+TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl
+TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
 # the global route, where ideas are judged
@@ -78,22 +88,22 @@ rebuild-link_cluster-place:
 	$(STAGE) top-synth $(TOP_WORK_DIR)/synth.v $(PORT_RTL) $(TOP_CONFIG) $(PORT_WORK)/views/link_port.lef \
 	    flow/link_cluster/synth.tcl \
 	    -- bash -c "$(RELEASE_MAKE) flow-link_cluster FLOW_TARGET=clean_synth && $(RELEASE_MAKE) synth-link_cluster"
-	$(STAGE) top-floorplan $(TOP_WORK_DIR)/floorplan.odb $(TOP_WORK_DIR)/synth.v $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-floorplan $(TOP_WORK_DIR)/floorplan.odb $(TOP_WORK_DIR)/synth.v $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS) \
 	    -- $(RELEASE_MAKE) floorplan-link_cluster FLOORPLAN_TARGET=do-floorplan
-	$(STAGE) top-place $(TOP_WORK_DIR)/placed.odb $(TOP_WORK_DIR)/floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-place $(TOP_WORK_DIR)/placed.odb $(TOP_WORK_DIR)/floorplan.odb $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) \
 	    -- $(RELEASE_MAKE) place-link_cluster PLACE_TARGET=do-place
 
 rebuild-link_cluster-grt: rebuild-link_cluster-place
-	$(STAGE) top-cts $(TOP_WORK_DIR)/cts.odb $(TOP_WORK_DIR)/placed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-cts $(TOP_WORK_DIR)/cts.odb $(TOP_WORK_DIR)/placed.odb $(TOP_CONFIG) $(TOP_CTS_SCRIPTS) \
 	    $(PORT_WORK)/views/link_port_slow.lib $(PORT_WORK)/views/link_port_fast.lib \
 	    -- $(RELEASE_MAKE) cts-link_cluster
-	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) \
 	    -- $(RELEASE_MAKE) grt-link_cluster
 
 rebuild-link_cluster: rebuild-link_cluster-grt
-	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
 	    -- $(RELEASE_MAKE) route-link_cluster
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
 	    -- $(RELEASE_MAKE) final-link_cluster
 

@@ -45,6 +45,19 @@ if [ -f "$output" ] && [ -f "$stamps/$name" ] && [ "$(cat "$stamps/$name")" = "$
     exit 0
 fi
 
+# STAGE_RESTAMP=1 records the digest of an output that exists without
+# running the stage. It is only for a stage whose list of inputs changed
+# while the content of every input it ran with stayed the same.
+if [ "${STAGE_RESTAMP:-0}" = 1 ]; then
+    if [ ! -f "$output" ]; then
+        echo "stage.sh: $name: no $output to restamp" >&2
+        exit 5
+    fi
+    echo "$digest" > "$stamps/$name"
+    echo "stage $name: restamped, $output kept"
+    exit 0
+fi
+
 rm -f "$stamps/$name"
 echo "stage $name: running"
 "$@"
