@@ -28,6 +28,100 @@ proc clock_net {name} {
 }
 
 # ----------------------------------------------------------------------
+# Late leaves of the register tree
+# ----------------------------------------------------------------------
+
+# The builder clustered two leaves at the spine's south-west corner, with
+# spine_ring_frame registers that cross to u_port0 and u_port7, under a
+# branch that ends 230 um further north, and the repair of long clock
+# wires then put two buffers on the way back south. Those registers came
+# 85 ps after the mean of the tree, and the boundary skew at u_port0 and
+# u_port7 reached 132 ps at SS (link_cluster_cts_7). A leaf whose
+# registers arrive more than 30 ps (leaf_late) after the mean of all leaves
+# is hung from the nearest branch buffer whose own leaves are not late,
+# and buffers left without loads are removed.
+set leaf_late 30.0
+proc plain_name {name} { return [string map {\\ {}} $name] }
+
+proc leaf_means {} {
+    estimate_parasitics -placement
+    set times [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] link_clk] {
+        dict set times [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+    set means [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_*_link_clk_regs [$inst getName]]} continue
+        set values {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set key [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            if {[dict exists $times $key]} { lappend values [dict get $times $key] }
+        }
+        if {[llength $values]} {
+            dict set means [$inst getName] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return $means
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set means  [leaf_means]
+set centre [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+set late   [dict filter $means script {name mean} { expr {$mean > $centre + $leaf_late} }]
+set worst  [tcl::mathfunc::max {*}[dict values $means]]
+
+# Branch buffers that drive leaves, each with the latest of its leaves
+set branches [dict create]
+dict for {name mean} $means {
+    set parent [driver_of [[[$block findInst $name] findITerm A] getNet]]
+    if {$parent eq "NULL"} continue
+    set key [$parent getName]
+    if {![dict exists $branches $key] || [dict get $branches $key] < $mean} { dict set branches $key $mean }
+}
+set moved 0
+dict for {name mean} $late {
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {branch branch_late} $branches {
+        if {$branch_late > $centre + $leaf_late} continue
+        lassign [[$block findInst $branch] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $branch; set best_distance $distance }
+    }
+    if {$best eq ""} { utl::error FLW 1083 "No branch buffer without late leaves for $name" }
+    set input [$leaf findITerm A]
+    set old   [$input getNet]
+    $input disconnect
+    $input connect [[[$block findInst $best] findITerm Y] getNet]
+    incr moved
+    # Buffers that now drive nothing go, up the chain
+    set net $old
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} break
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set next [[$driver findITerm A] getNet]
+        utl::info FLW 1084 "Removed [$driver getName], which drove nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+set after [tcl::mathfunc::max {*}[dict values [leaf_means]]]
+utl::info FLW 1082 [format "Late leaves: %d of %d moved, latest leaf %.1f ps before and %.1f ps after, mean %.1f ps at SS" \
+    $moved [dict size $means] $worst $after $centre]
+
+# ----------------------------------------------------------------------
 # Free registers of the banks
 # ----------------------------------------------------------------------
 
