@@ -4,7 +4,7 @@
 .. ======================================================================
 
 ======================================================================
-Runs link_cluster_cts_4 to _6: Top Clock and Grid Trials
+Runs link_cluster_cts_4 to _7: Top Clock and Grid Trials
 ======================================================================
 
 1 Scope
@@ -61,3 +61,54 @@ All four changes are in the flow (bank balance, ring chain, grid, hold
 cells in fences, repair of setup and slew at global route). The next run
 (link_cluster_grt_7, section 4) repeats v6 from the RTL on this machine
 and judges the overflow where it stands.
+
+4 Run link_cluster_grt_7
+========================
+
+The machine was replaced between sessions and its build folder was lost,
+so the top was built again from the RTL with the committed flow
+(``make rebuild-link_cluster-grt``, 8 threads, flow commit 8324a5a),
+while the partition was rebuilt
+beside it. The partition's final views did not yet exist, so the top ran
+on views of the placed partition, to which ``view_latency.tcl`` adds the
+insertion of the partition's own clock report at the tree (360.6 ps SS,
+198.5 ps FF; the routed partition's view has 357.2 ps SS). A first try
+on views written from the partition's tree database was stopped: those
+views carry 476.0 ps SS and 339.7 ps FF of insertion, 115 ps more than
+the routed partition, and the top would have been balanced to them.
+
+=========================  ========  ========  =========  ==========
+Stage                      WNS (ps)  TNS (ps)  hold (ps)  overflow
+=========================  ========  ========  =========  ==========
+placement (link_cluster    -39.0     -58.2
+_place_5)
+clock tree (link_cluster   -117.1    -363.7    -27.8 FF
+_cts_7)
+global route (link         -168.7    -607.7    -28.8 FF   0
+_cluster_grt_7)
+=========================  ========  ========  =========  ==========
+
+The global route has no overflow, against 1,614 in link_cluster_route_3:
+1,743 overflow in its first pass (at the spine's south-west corner, in a
+report written before the extra iterations) went in its extra
+iterations, and the setup repair's incremental route left none. The
+hold cells stand in their banks' fences (8,114 joined). The worst setup
+paths run from the reset pipeline's last register to ``port_rst_n`` of
+``u_port3``, ``u_port4`` and ``u_port2`` (-168.7, -147.7 and -120.3 ps),
+whose requirement comes from the placed partition's view. The hold
+misses at FF are line inputs that go straight to a partition pin
+(``line2_rx_data[79]``, -28.8 ps): their input delay counts from the
+top's mean arrival, 504.6 ps at FF, and 5% of it on each side is lost,
+which the partition's line budget does not allow for. The top leaves
+``line*`` nets untouched, so these stay with the item
+``link_cluster:slack:hold/*``.
+
+The clock tree reached 884.8 ps of mean insertion at SS with 120.3 ps of
+skew, and the boundary skew was 131.9 ps after the tree and 176.2 ps on
+the global routes, at ``u_port0`` and ``u_port7``. The latest registers
+(977 ps at SS at the tree) were ``spine_ring_frame`` registers at the
+spine's south-west corner, whose two leaf buffers hang from a branch
+230 um further north through two long-wire buffers. ``cts_repair.tcl``
+now hangs any leaf more than 30 ps late from the nearest branch buffer
+whose leaves are not late; tried on this tree, it moved those 2 of 23
+leaves and removed one buffer, and the latest leaf came to 925.7 ps.

@@ -37,3 +37,6 @@ link_cluster_cts_4,link_cluster,clock tree trial (bank balance and ring chain),,
 link_cluster_cts_5,link_cluster,clock tree trial (new grid),,-96207,,,,,link_cluster_cts_4.rst
 link_cluster_cts_6,link_cluster,clock tree trial (hold cells in fences),-296.6,-3405,0.48,,,,link_cluster_cts_4.rst
 link_cluster_grt_6,link_cluster,global route before repair (stopped with the machine),,,,1743,,,link_cluster_cts_4.rst
+link_cluster_place_5,link_cluster,detailed placement (rebuilt),-39.0,-58.2,,,,242134,link_cluster_cts_4.rst
+link_cluster_cts_7,link_cluster,clock tree (placed partition views),-117.1,-363.7,-27.8,,,242471,link_cluster_cts_4.rst
+link_cluster_grt_7,link_cluster,global route (placed partition views),-168.7,-607.7,-28.8,0,,,link_cluster_cts_4.rst
