@@ -88,10 +88,11 @@ global route (link         -168.7    -607.7    -28.8 FF   0
 _cluster_grt_7)
 =========================  ========  ========  =========  ==========
 
-The global route has no overflow, against 1,614 in link_cluster_route_3:
-1,743 overflow in its first pass (at the spine's south-west corner, in a
-report written before the extra iterations) went in its extra
-iterations, and the setup repair's incremental route left none. The
+The global route has no overflow, against 1,614 in link_cluster_route_3.
+Its first pass reported 230 overflowing edges, all over ``u_port3`` and
+all on one net (``net6884``) that crosses the partition where it leaves
+no vertical capacity; the extra iterations removed them, and the setup
+repair's incremental route wrote no congestion report. The
 hold cells stand in their banks' fences (8,114 joined). The worst setup
 paths run from the reset pipeline's last register to ``port_rst_n`` of
 ``u_port3``, ``u_port4`` and ``u_port2`` (-168.7, -147.7 and -120.3 ps),
