@@ -39,12 +39,24 @@ if {[llength $pins] == 0 && $count > 0} {
 }
 
 set swapped 0
-foreach name $pins {
+# Drivers of a pin's net from the timer, of an output port's net from
+# the database (the timer takes no port in get_nets -of_objects)
+proc drivers_of {name} {
+    set block [ord::get_db_block]
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports $name] }
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst   [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$pin ne ""} {
+        set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        return [lmap driver $drivers { $block findInst [get_full_name [get_cells -of_objects $driver]] }]
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        utl::error FLW 984 "Slew violator $name is neither a pin nor a connected port"
+    }
+    return [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+}
+
+foreach name $pins {
+    foreach inst [drivers_of $name] {
         set master [[$inst getMaster] getName]
         if {![regsub {_R$} $master {_SL} twin]} continue
         set new [$db findMaster $twin]
