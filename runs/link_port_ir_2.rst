@@ -72,12 +72,48 @@ The views were written again from the new layout, one corner a session.
 The LEF is identical to the one the top was built on; the clock-tree path
 arc of the slow view moved from 357.215 to 357.196 ps.
 
-5 Sign-off
-==========
+5 Rebuild and sign-off
+======================
 
-The full run on the carried partition is link_port_signoff_3 (section 6).
+The work area of this run was lost with its machine before the full
+sign-off run finished, so the partition was rebuilt from the RTL with the
+committed flow (``make rebuild-link_port``, 8 threads, with the flow of commit
+4ceeee6 on). Every stage up to the detailed route repeated the figures of
+link_port_route_2 (clock tree: TNS -0.59 ps, hold +7.70 ps; detailed
+route 0 violations), and the ECO stage repeated this run's (detailed
+route 4,077, 208, 102, 4 and 0 violations). Its Vt swap stopped with
+STA-0100 on the first output port over the limit, since the timer takes
+no port in ``get_nets -of_objects``; ``eco_swap.tcl`` now finds a port's
+driver through the database, and its step was run again on the same
+database (the stage was restamped, its inputs being the ones it ran
+with). It swapped 12 drivers, the same 8 as above and the buffers of four
+``line_tx_data`` ports, and left 3 pins between 288 and 320 ps. The
+views were written from the final layout, one corner a session; the LEF
+is identical to the earlier one.
 
 6 Result
 ========
 
-(see below)
+``signoff run signoff/link_port.toml -j 8 --record`` on the rebuilt
+partition (run link_port_signoff_3, 36 minutes, flow commit 83056ec):
+
+::
+
+    SIGNOFF PASS link_port: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+=================  =====================================================
+Check              Figure
+=================  =====================================================
+ir                 0.631% VDD, 0.638% VSS (limit 1%)
+slack              setup +5.4 ps (func SS), hold +4.3 ps (func FF),
+                   +25.5 ps at SS
+lvs                0 shorts, 0 of 55,377 nets open
+drc                0 violations on 65 of 322 windows; 36,602 markers in
+                   14 stock rules not judged
+power              131.3 mW at TT
+clocks             clock slew 26.0 ps
+=================  =====================================================
+
+The two rows ``link_port:ir:drop/*`` left ``signoff/pending``, and the
+partition has no open item.

@@ -40,3 +40,6 @@ link_cluster_grt_6,link_cluster,global route before repair (stopped with the mac
 link_cluster_place_5,link_cluster,detailed placement (rebuilt),-39.0,-58.2,,,,242134,link_cluster_cts_4.rst
 link_cluster_cts_7,link_cluster,clock tree (placed partition views),-117.1,-363.7,-27.8,,,242471,link_cluster_cts_4.rst
 link_cluster_grt_7,link_cluster,global route (placed partition views),-168.7,-607.7,-28.8,0,,,link_cluster_cts_4.rst
+link_port_route_3,link_port,detailed route (rebuilt),,,,0,0,,link_port_ir_2.rst
+link_port_eco_2,link_port,ECO with supply straps and Vt swap,5.2,0.0,4.3,0,0,,link_port_ir_2.rst
+link_port_signoff_3,link_port,sign-off (SIGNOFF PASS),5.4,0.0,4.3,0,0,,link_port_ir_2.rst

@@ -14,10 +14,10 @@ link_port,core_area_um2,27885.4
 link_port,die_area_um2,29402.5
 link_port,excepted_endpoints,0
 link_port,exceptions,2
-link_port,hold_slack_ns,0.006644
+link_port,hold_slack_ns,0.004341
 link_port,period_ns,0.941
-link_port,power_mw,131.285
-link_port,setup_slack_ns,0.005529
+link_port,power_mw,131.294
+link_port,setup_slack_ns,0.005447
 link_port,synth_cells,47037
 link_port,timed_endpoints,33536
-link_port,wire_length_um,531152
+link_port,wire_length_um,531260
