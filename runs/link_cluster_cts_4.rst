@@ -4,7 +4,7 @@
 .. ======================================================================
 
 ======================================================================
-Runs link_cluster_cts_4 to _7: Top Clock and Grid Trials
+Runs link_cluster_cts_4 to _8: Top Clock and Grid Trials
 ======================================================================
 
 1 Scope
@@ -113,3 +113,48 @@ spine's south-west corner, whose two leaf buffers hang from a branch
 now hangs any leaf more than 30 ps late from the nearest branch buffer
 whose leaves are not late; tried on this tree, it moved those 2 of 23
 leaves and removed one buffer, and the latest leaf came to 925.7 ps.
+
+5 Run link_cluster_grt_8
+========================
+
+Once the partition was signed off (link_port_signoff_3), its views were
+written from the final layout and ``make rebuild-link_cluster-grt`` took
+the top again from the same placement through the tree and the global
+route (8 threads, flow commit 8f8080e, which hangs late leaves anew). In
+the flow, the leaf step moved 11 of 72 leaves and removed two long-wire
+buffers (latest leaf 651.5 to 618.1 ps at SS, ahead of the trunk and the
+delays), bank balance added 52 delay buffers, the ``ring_clk`` chain 24,
+and 9,709 hold cells joined their banks' fences.
+
+==============================  =========  ===========
+Figure                          tree       global route
+==============================  =========  ===========
+setup WNS at SS (ps)            -104.4     -161.2
+setup TNS at SS (ps)            -863.0     -727.5
+hold WNS at SS / FF (ps)        -12.5 /    -40.4 /
+                                -1.5       -36.2
+hold TNS at FF (ps)             -5.1       -9,785.7
+mean insertion SS / FF (ps)     884.5 /    910.3 /
+                                504.4      523.4
+skew SS (ps)                    78.8       85.3
+boundary skew (ps)              56.3       94.5
+port registers off the mean     -21.4 to   -29.1 to
+at SS, at FF (ps, limit 47)     31.9;      36.4;
+                                -13.0 to   -14.0 to
+                                49.0       54.3
+overflow                                   0
+==============================  =========  ===========
+
+The global route again has no overflow. The worst setup paths run from
+the reset pipeline's last register to ``port_rst_n`` of ``u_port3``,
+``u_port2``, ``u_port4`` and ``u_port5`` (-161.2, -123.2, -117.2 and
+-51.6 ps), so they are not an artefact of the placed partition's view
+(section 4): the reset tree to the far partitions is too slow for the
+390 ps that the partition leaves outside. The worst hold paths at FF run
+from ``u_port1`` into ``u_station_rx_b1`` (-36.2 ps): at FF the
+partitions' registers come 28 to 31 ps after the top's mean, while at
+SS they come 12 to 17 ps before it, so a boundary balanced at SS is
+short of hold at FF, and the routes' parasitics widen the skew from 56
+to 95 ps. Both are for the next session, ahead of the detailed route,
+which was not started: with the partition's rebuild first, it could not
+finish inside this session.

@@ -43,3 +43,5 @@ link_cluster_grt_7,link_cluster,global route (placed partition views),-168.7,-60
 link_port_route_3,link_port,detailed route (rebuilt),,,,0,0,,link_port_ir_2.rst
 link_port_eco_2,link_port,ECO with supply straps and Vt swap,5.2,0.0,4.3,0,0,,link_port_ir_2.rst
 link_port_signoff_3,link_port,sign-off (SIGNOFF PASS),5.4,0.0,4.3,0,0,,link_port_ir_2.rst
+link_cluster_cts_8,link_cluster,clock tree (final partition views),-104.4,-863.0,-12.5,,,,link_cluster_cts_4.rst
+link_cluster_grt_8,link_cluster,global route (final partition views),-161.2,-727.5,-40.4,0,,,link_cluster_cts_4.rst

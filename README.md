@@ -14,19 +14,22 @@ of the register ring.
 
 ![link_cluster routed](runs/link_cluster_route.png)
 
-The design is **not signed off**. The partition is routed to GDS, and its
-full sign-off run passes every check but the static drop (`ir`), which is
-listed in `signoff/pending`. The top is rebuilt on the partition's final
-views and detailed-routed (run link_cluster_route_3): nine router iterations
-leave 2,111 violations, 92% of them at the two south corners of the spine,
-where the switch inputs' hold cells crowd the channels beside the partitions.
-Its GDS holds the partitions' final layout. A sign-off run of the top without
-DRC and the function checks fails setup (-371 ps at SS), hold (-37 ps at FF
-in functional mode, -704 ps in shift mode at the ring bridge), slew and the
-port-buffer rule, and its LVS was killed by the memory limit; the function
-checks pass in CI. The RTL is frozen
-(specification section 14.1) at commit a1d04bb. Each figure below names its
-run and the commit whose flow made it.
+The design is **not signed off**: the partition is, the top is not.
+`link_port` was rebuilt from the RTL with `make rebuild-link_port`, with
+supply straps over its register files added on the routed database, and
+its full sign-off run gives **SIGNOFF PASS** (run link_port_signoff_3,
+commit 83056ec): 27 checks pass, static drop 0.63% against 1%, setup
++5.4 ps and hold +4.3 ps. The top was rebuilt on the partition's final
+views up to the global route (run link_cluster_grt_8): no overflow, where
+the last detailed-routed top (link_cluster_route_3, whose build folder
+was lost with its machine) had 1,614 and ended with 2,111 router
+violations. The top has not been detailed-routed again, so its sign-off
+records are still those of link_cluster_route_3 (link_cluster_signoff_1
+and _2), with every miss in `signoff/pending`. The RTL is frozen
+(specification section 14.1) at commit a1d04bb. The layout picture of
+the partition is of link_port_signoff_3's layout; that of the top is of
+link_cluster_route_3. Each figure below names its run and the commit
+whose flow made it.
 
 ## Targets and results
 
@@ -41,15 +44,16 @@ results.
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 + 1 + 3 = 7 on all eight | link_port_signoff_2, 50a2bf6 |
 | Recovery from one corrupted flit | within two round trips (512 cycles) | 443 cycles | link_port_signoff_2, 50a2bf6 |
 | Coverage of lines and branches | at least 90% | 98.6% and 97.9% (top bench over all RTL) | `make function`, 5deef25 |
-| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +5.5 ps, hold +6.6 ps | link_port_signoff_2, 50a2bf6 |
+| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +5.4 ps, hold +4.3 ps | link_port_signoff_3, 83056ec |
 | `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | 41.5 ps SS, 35.9 ps FF | link_port_route_2, 50a2bf6 |
-| `link_port` static drop | 1.0% | 2.08% VDD, 2.20% VSS (pending) | link_port_signoff_2, 50a2bf6 |
-| `link_port` DRC, LVS, routing | clean | clean (router: 0 violations) | link_port_signoff_2, 50a2bf6 |
-| `link_port` power, workload at TT | (no limit) | 131.3 mW | link_port_signoff_2, 50a2bf6 |
+| `link_port` static drop | 1.0% | 0.63% VDD, 0.64% VSS | link_port_signoff_3, 83056ec |
+| `link_port` DRC, LVS, routing | clean | clean (router: 0 violations) | link_port_signoff_3, 83056ec |
+| `link_port` power, workload at TT | (no limit) | 131.3 mW | link_port_signoff_3, 83056ec |
+| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | link_port_signoff_3, 83056ec |
 | `link_cluster` setup and hold, extracted, sign-off | not negative | setup -370.7 ps SS (1,370 endpoints); hold -13.6 ps SS, -36.7 ps FF in func, -703.9 ps SS in shift | link_cluster_route_3, 01a999c |
-| `link_cluster` mean insertion delay | about 300 ps | 822 ps SS, 485 ps FF (partition pins at 400 to 486 ps SS) | link_cluster_route_3, 01a999c |
-| Skew across a partition boundary | 30 ps | up to 135.7 ps | link_cluster_route_3, 01a999c |
-| `link_cluster` detailed route | clean | 2,111 violations after 9 iterations; global route overflow 1,614 | link_cluster_route_3, 01a999c |
+| `link_cluster` mean insertion delay | about 300 ps | 884.5 ps SS, 504.4 ps FF after the tree (partition pins at 510 to 511 ps SS) | link_cluster_cts_8, 8f8080e |
+| Skew across a partition boundary | 30 ps | up to 56.3 ps after the tree (135.7 ps on link_cluster_route_3) | link_cluster_cts_8, 8f8080e |
+| `link_cluster` detailed route | clean | 2,111 violations after 9 iterations on link_cluster_route_3 (overflow 1,614); the new global route has overflow 0, not yet detailed-routed | link_cluster_route_3, 01a999c; link_cluster_grt_8, 8f8080e |
 | SLVT share | at most 25% of cells | 0.3% partition (placement) | link_port_cts_2, 0f4885f |
 | Partition starting utilization | 52% | 52.9% placed | link_port_cts_2, 0f4885f |
 | Partition size | about 25,000 cells (estimate) | 47,037 synthesized, 54,295 final | link_port_signoff_2, link_port_route_2, 50a2bf6 |
@@ -74,14 +78,23 @@ Closed in this state:
 - scan chains of both levels shifted through in simulation: 4 of 1,867
   flops in the partition, and at the top 8 joined chains of 7,468 and its
   own 4 (4,292, 4,291, 4,291 and 146 flops);
-- the partition from RTL to GDS: clock tree with every port
-  register inside the 5% window, global route without overflow, detailed
-  route without violation, an ECO stage on the routed database, and a
-  full sign-off run in which 26 checks pass (run link_port_route_2);
-- the top rebuilt on the partition's final views, detailed-routed and
-  merged with the partition's GDS (run link_cluster_route_3); in its
-  sign-off run lock, design, size, structure, equiv, crossings, placement,
-  parasitics, corners, grid and macros pass;
+- the partition from RTL to GDS, rebuilt by `make rebuild-link_port`:
+  clock tree with every port register inside the 5% window, global route
+  without overflow, detailed route without violation, an ECO stage on the
+  routed database (supply straps over the register files, timing repair,
+  Vt swap for slew), and **SIGNOFF PASS** in its full sign-off run
+  (link_port_signoff_3): static drop 0.63% against 1%, LVS and DRC clean;
+- the top rebuilt on the partition's final views up to the global route
+  (link_cluster_grt_8): hold cells stand in the fences of the banks they
+  feed, and the global route has no overflow; bank balance, a `ring_clk`
+  delay chain for shift and the re-hanging of late leaves took the skew
+  across a partition boundary from 132 to 56 ps after the tree (94.5 ps
+  on the global routes);
+- the top's last detailed-routed layout (link_cluster_route_3, on the
+  earlier partition views), merged with the partition's GDS; in its
+  sign-off runs lock, design, size, structure, equiv, crossings, placement,
+  parasitics, corners, grid, macros, power, sdc, constrained and
+  exceptions pass (link_cluster_signoff_1 and _2);
 - the top's gate-level simulation: the bench arms the design's assertions
   once every partition is held in reset, and `signoff --only gatesim` on
   the top passed 24 of 24;
@@ -94,45 +107,55 @@ Closed in this state:
   10,296 partition pins traced, none untraced;
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
-  simulation, bus plan (`doc/bus_plan.rst`) and flat timing, each shown
-  failing once on a bad input.
+  simulation, bus plan (`doc/bus_plan.rst`), flat timing and the top
+  grid's static drop (`make check-top-drop`), each shown failing once on
+  a bad input.
 
 Open (`signoff/pending` lists the sign-off items):
 
-- `link_port` static drop, 2.08% and 2.20% against 1%, at the register
-  files' supply pins. Each 8.36 um register file has one M5 strap pair over
-  it. An ECO trial with straps every 2 um over the memories read 0.63% and
-  0.64% (sign-off's drop scripts run by hand) but shorted VDD to a signal in
-  LVS; the wire clearing that mends it is written and not yet run through a
-  full ECO, so `ECO_MACRO_STRAPS` stays off (run link_port_ir_1);
-- the top's clock plan: its registers sit 822 ps down the tree at SS, since
-  each partition pin is reached 400 to 486 ps from the clock port and the
-  partition adds 357 ps. A switch input's minimum delay of 0 counts from the
-  mean arrival, and the 5% derate on that insertion costs about 90 ps at SS,
-  so hold repair put 9,533 hold cells on the switch inputs, and the worst of
-  them miss setup by 371 ps. The boundary skew reaches 136 ps;
-- the top's routing: the global route overflows by 1,614 and the detailed
-  route ends with 2,111 violations, nearly all in the channels between the
-  outer south banks and their partitions, where the hold cells stand;
-- the top's shift mode: hold misses by up to 704 ps between the ring
-  bridge's `ring_clk` and `link_clk` registers, whose trees differ by about
-  700 ps, and on the `ring_out` pins;
-- the top's electrical checks: slew over 320 ps on 561 pins at SS (the
-  worst a scan-out buffer driving across the spine, 981 ps), and 4,194
+- the top's detailed route, GDS and sign-off on the new layout: not run
+  in this state, since the rebuild of both levels took this session's
+  time. The items below come from link_cluster_route_3 and stay until a
+  new top is signed off;
+- the top's timing: on link_cluster_route_3, setup -370.7 ps at SS on
+  the switch inputs' hold cells, hold -36.7 ps at FF in func and -703.9 ps
+  at SS in shift. On the new global route (link_cluster_grt_8) setup is
+  -161.2 ps at SS, worst on the reset pipeline's paths to the far
+  partitions' `port_rst_n`, and hold -36.2 ps at FF on paths from a
+  partition into a station, where the partitions' registers come about
+  30 ps after the top's at FF and before them at SS;
+- the top's clock plan: mean insertion 884.5 ps at SS after the tree
+  (target about 300 ps), since each partition pin is reached about 510 ps
+  from the clock port and the partition adds 357 ps; the boundary skew is
+  56.3 ps after the tree against 30 ps, and one port register is 49.0 ps
+  off the mean at FF against 47 ps (link_cluster_cts_8);
+- the top's routing on link_cluster_route_3: 2,111 router violations, 13
+  DRC rules broken where they stand, and 91 LVS shorts (one joining VDD
+  and VSS);
+- the top's electrical checks on link_cluster_route_3: slew over 320 ps on
+  561 pins at SS, clock-pin slew 253.9 ps at TT on two pins, and 4,194
   ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is set;
-- the top's DRC, power and drop checks and its sign-off of the function
-  checks on the routed layout were not run in this pass (the function checks
-  pass in CI on the RTL);
+- the top's shift-mode port skew on link_cluster_route_3 (0.698 ns at SS
+  at the ring bridge's `ring_clk` registers), which the `ring_clk` delay
+  chain now in the flow brings to within 8 ps of `link_clk`'s mean at the
+  tree;
+- the top's static drop in sign-off: `tool:` the check gives each
+  partition's current to one node at its centre and reads 59.3% and 52.2%
+  there. The project's `make check-top-drop` stands in; the grid now in
+  the flow reads 1.26% and 1.01% against 2% on its floorplan (run
+  link_cluster_cts_5), and it has not been run on a routed top;
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
-- CI takes about 30 minutes, over the 20-minute aim.
+- CI takes 30 to 47 minutes (47 for commit faf92cb from a clean clone,
+  with the partition's ECO and the top's tree on the machine), over the
+  20-minute aim.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs in about 30
-to 35 minutes on 4 threads (34 minutes for commit 3d319bd from a clean
-clone, with other runs on the machine):
+The test command is `make ci` (what `.ci/run` calls). It runs in 30 to 47
+minutes on 4 threads (47 minutes for commit faf92cb from a clean clone,
+with other runs on the machine):
 
 - `signoff run signoff/link_cluster.toml --only lock,design,bench,coverage,mutants`,
   and the four-state reset simulation;
@@ -157,7 +180,9 @@ Other targets:
 | `make check-scan-link_port`, `make check-scan-link_cluster` | scan shift simulation of every chain (`SCAN_BREAK=1` shows a failure) |
 | `make flat-timing`, `make bus-plan` | flat timing of both levels from the sign-off runs, the bus plan from the routed top |
 | `make function`, `make early-link_port`, `make early-link_cluster` | sign-off checks |
-| `make signoff` | both levels from the RTL to GDS, both sign-off runs and every own check; a stage runs again only when its inputs' content changed (not yet run end to end) |
+| `make rebuild-link_port`, `make rebuild-link_cluster-place`, `make rebuild-link_cluster-grt`, `make rebuild-link_cluster` | the release rebuild of each level on 8 threads, the top in steps to placement, global route or GDS; a stage runs again only when its inputs' content changed |
+| `make check-top-drop` | the project's static drop of the top grid (`TOP_DROP_ODB=FILE.odb` for another layout), standing in for sign-off's top drop check |
+| `make signoff` | both levels from the RTL to GDS, both sign-off runs and every own check (not yet run end to end: the partition part ran in full for link_port_signoff_3) |
 
 Results go to `build/`, which is never committed. The tools needed are the
 ones installed on the machine: the `signoff` command (the project's
