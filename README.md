@@ -143,7 +143,9 @@ Open (`signoff/pending` lists the sign-off items):
   partition's current to one node at its centre and reads 59.3% and 52.2%
   there. The project's `make check-top-drop` stands in; the grid now in
   the flow reads 1.26% and 1.01% against 2% on its floorplan (run
-  link_cluster_cts_5), and it has not been run on a routed top;
+  link_cluster_cts_5), and it has not been run on a routed top. The
+  sign-off check was not tried again in this state, since no routed top
+  exists on the machine that rebuilt both levels;
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
