@@ -158,3 +158,7 @@ short of hold at FF, and the routes' parasitics widen the skew from 56
 to 95 ps. Both are for the next session, ahead of the detailed route,
 which was not started: with the partition's rebuild first, it could not
 finish inside this session.
+
+The picture ``runs/link_cluster_grt.png`` was written from this run's
+global-route database by ``flow/scripts/layout_image.tcl`` (cells and
+grid; global routes are not drawn).

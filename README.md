@@ -14,6 +14,8 @@ of the register ring.
 
 ![link_cluster routed](runs/link_cluster_route.png)
 
+![link_cluster placed, at the global route of link_cluster_grt_8](runs/link_cluster_grt.png)
+
 The design is **not signed off**: the partition is, the top is not.
 `link_port` was rebuilt from the RTL with `make rebuild-link_port`, with
 supply straps over its register files added on the routed database, and
