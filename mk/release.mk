@@ -78,6 +78,7 @@ TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl test_nets.tcl 
 TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl cts_repair.tcl \
                         clock_report.tcl view_latency.tcl)
 TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl
+TOP_ECO_SCRIPTS       = $(TOP_DIR)/eco.tcl flow/scripts/extract_spef.tcl mk/flow_eco.mk
 TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
@@ -103,7 +104,9 @@ rebuild-link_cluster-grt: rebuild-link_cluster-place
 rebuild-link_cluster: rebuild-link_cluster-grt
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
 	    -- $(RELEASE_MAKE) route-link_cluster
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
+	$(STAGE) top-eco $(TOP_WORK_DIR)/eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_ECO_SCRIPTS) \
+	    -- $(RELEASE_MAKE) eco-link_cluster
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/eco.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
 	    -- $(RELEASE_MAKE) final-link_cluster
 

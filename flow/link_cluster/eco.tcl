@@ -1,0 +1,274 @@
+# ======================================================================
+# eco.tcl    Timing repair of the routed top
+# ======================================================================
+
+# Reads the routed top as route-% saved it (5_4_eco_in.odb) with the
+# parasitics that extract_spef.tcl wrote from it, and writes 5_route.odb,
+# which the final stage reads. It can run again on the same input.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_in.odb 5_route.sdc
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Route layers and capacity, as in the global route
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# ----------------------------------------------------------------------
+# Snapshot of cells and connections
+# ----------------------------------------------------------------------
+
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_state {block} {
+    set state {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+set cells_before [cell_state $block]
+set nets_before  [net_state $block]
+
+proc plain_name {name} { return [string map {\\ {}} $name] }
+
+# Clock arrival of a rise at an instance's pin, ps
+proc arrival_ps {inst pin corner} {
+    set name [plain_name [$inst getName]]/$pin
+    set sta_pin [sta::find_pin $name]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} { utl::error FLW 1101 "No pin $name in the timer" }
+    # The path iterators read arrivals that only a timing update makes
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set times [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+    return [expr {[dict get $times link_clk $corner] * 1e12}]
+}
+
+# ----------------------------------------------------------------------
+# Early launch of the reset pipeline's last stage
+# ----------------------------------------------------------------------
+
+# The last stage of the reset pipeline drives port_rst_n of all eight
+# partitions, which the partition's views give 162 ps of setup at SS
+# (its synchronous reset fans out to every register), and the stations'
+# and the bridge's resets. From the spine's south half to the pins of
+# the north rows the buffered wire takes about 490 ps at SS, and the
+# global route missed setup by 161 ps there (link_cluster_grt_8). The
+# register is hung, through a buffer of its own, from the net of its own
+# clock path, between the register tree's root at the centre and its
+# leaf, that brings its clock closest to ECO_EARLY_LAUNCH ps ahead of
+# the leaf. Its input comes from the pipeline's earlier stage, which
+# still launches on the leaf, so only its outputs' hold grows, and the
+# repair below gives delay where their wires are short.
+set early_launch $::env(ECO_EARLY_LAUNCH)
+set reset_reg ""
+foreach inst [$block getInsts] {
+    if {[string match {u_reset_pipeline.stage_rst_n?2?*} [plain_name [$inst getName]]]} {
+        set reset_reg $inst
+    }
+}
+if {$reset_reg eq ""} { utl::error FLW 1102 "No last reset stage u_reset_pipeline.stage_rst_n\[2\]" }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Nets of the register's clock path, leaf first, up to the root's net
+set leaf_iterm [$reset_reg findITerm CLK]
+set leaf_net   [$leaf_iterm getNet]
+set taps {}
+set net $leaf_net
+while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend taps [list $net $driver]
+    if {[$net getName] eq "clock_register_root_net"} break
+}
+if {[llength $taps] == 0} { utl::error FLW 1103 "No clock buffer ahead of the last reset stage's leaf" }
+
+# Clock wires are estimated as M5, as in the tree's repair, whose skew
+# came within 4 ps of the routed one (link_cluster_route_3)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set leaf_arrival [arrival_ps $reset_reg CLK slow]
+set target [expr {$leaf_arrival - $early_launch}]
+utl::info FLW 1104 [format "Last reset stage at %.1f ps at SS on %s, target %.1f ps, %d nets up to %s" \
+    $leaf_arrival [$leaf_net getName] $target [llength $taps] [[lindex $taps end 0] getName]]
+
+set early_inst [odb::dbInst_create $block [$db findMaster $::env(CLOCK_DELAY_BUFFER)] clock_early_reset]
+set early_net  [odb::dbNet_create $block clock_early_reset_net]
+$early_net setSigType CLOCK
+[$early_inst findITerm Y] connect $early_net
+$leaf_iterm disconnect
+$leaf_iterm connect $early_net
+
+# The buffer stands at the driver of its tap, so the tap's net gains a
+# pin and no wire, and the other registers on it keep their time
+set best ""
+set best_error ""
+foreach tap $taps {
+    lassign $tap net driver
+    $early_inst setLocation {*}[$driver getLocation]
+    $early_inst setPlacementStatus PLACED
+    [$early_inst findITerm A] connect $net
+    estimate_parasitics -placement
+    set time [arrival_ps $reset_reg CLK slow]
+    utl::info FLW 1105 [format "  tap %s: %.1f ps at SS" [$net getName] $time]
+    set error [expr {abs($time - $target)}]
+    if {$best eq "" || $error < $best_error} {
+        set best $tap
+        set best_error $error
+    }
+    [$early_inst findITerm A] disconnect
+}
+lassign $best net driver
+$early_inst setLocation {*}[$driver getLocation]
+[$early_inst findITerm A] connect $net
+estimate_parasitics -placement
+utl::info FLW 1106 [format "Last reset stage hung from %s: %.1f ps at SS, %.1f ps at FF" \
+    [$net getName] [arrival_ps $reset_reg CLK slow] [arrival_ps $reset_reg CLK fast]]
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+
+# Nets that the ECO changes keep placement estimates, and every other
+# net the parasitics extracted by extract_spef.tcl, at both corners
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
+}
+utl::info FLW 1107 [format "Before the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+report_tns
+report_checks -path_delay max -from [get_pins -of_objects [get_nets clock_early_reset_net] -filter "direction == input"] \
+    -group_path_count 4 -endpoint_path_count 1 -corner slow -format end
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# As in the tree's repair: a line pin's net crosses the strip that has
+# no rows, and hold at a partition pin is the partition's own budget
+set_dont_touch [get_nets line*]
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# The platform's two smaller delay cells serve the hold repair, as in
+# the tree's repair. Removing a buffer would leave its nets' old wires
+# in place.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+repair_timing -setup -hold \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent 40 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+
+# A new hold cell joins the fence of the register that its chain ends
+# at, or legalization puts it in the channels beside the fence
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    if {[dict exists $cells_before [$inst getName]]} continue
+    set cell $inst
+    set load ""
+    for {set step 0} {$step < 16} {incr step} {
+        set net [[$cell findITerm Y] getNet]
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+        }
+        if {$load eq "" || ![string match hold* [$load getName]]} break
+        set cell $load
+    }
+    if {$load eq "" || [$load getGroup] eq "NULL"} continue
+    [$load getGroup] addInst $inst
+    incr joined
+}
+utl::info FLW 1108 "$joined new hold cells joined the fence of the register they feed"
+
+# Only new and resized cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement -max_displacement $::env(LEGALIZE_REACH)
+foreach inst $locked { $inst setPlacementStatus PLACED }
+utl::info FLW 1109 "Placement violations after the repair [check_placement -verbose]."
+
+# ----------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------
+
+set changed_cells {}
+dict for {name state} [cell_state $block] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set changed_cells $name 1
+    }
+}
+set nets_after [net_state $block]
+set rerouted 0
+dict for {name pins} $nets_after {
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$touched} {
+        foreach pin $pins {
+            if {[dict exists $changed_cells [file dirname $pin]]} { set touched 1; break }
+        }
+    }
+    if {!$touched} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+utl::info FLW 1110 "[dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route, antennas, fill
+# ----------------------------------------------------------------------
+
+# The route also repairs what the flow's detailed route left, within its
+# iterations
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 1111 "Placement violations after fill [check_placement -verbose]."
+utl::info FLW 1112 [format "After the ECO, placement estimates for new nets: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
