@@ -935,7 +935,7 @@ tree costs nothing there.
 The last register of the shared reset pipeline, which drives ``port_rst_n`` of
 every partition, is the one register of the top clocked apart from the rest.
 The top's ECO on the routed layout hangs it, through a buffer of its own, from
-the net of its own clock path that brings it closest to 150 ps ahead of its
+the net of its own clock path that brings it closest to 180 ps ahead of its
 leaf, and then repairs the hold of its outputs, which reach the stations
 within a few tens of microns. It drives no top-level port, so the rule for
 port registers does not apply to it.

@@ -13,7 +13,7 @@
 #   ECO_HOLD_MARGIN       hold margin, ps, as in the tree's repair
 #   ECO_SLEW_MARGIN       slew and capacitance margin, percent
 #   ECO_ROUTE_ITERATIONS  detailed-route iterations of the ECO route
-TOP_ECO_SETTINGS = ECO_EARLY_LAUNCH=150 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
+TOP_ECO_SETTINGS = ECO_EARLY_LAUNCH=180 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
                    ECO_SLEW_MARGIN=10 ECO_ROUTE_ITERATIONS=32
 
 .PHONY: eco-link_cluster

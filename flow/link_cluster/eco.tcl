@@ -208,16 +208,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1108 "$joined new hold cells joined the fence of the register they feed"
 
-# Only new and resized cells may move in legalization
+# Only new cells and cells that changed width may move in legalization.
+# A cell swapped for another Vt of its size stays, since the fences are
+# full enough that a moved register found no place in its own
+# (DPL-0017 on a trial over the global-route database).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} continue
+    set old_master [$db findMaster [lindex [dict get $cells_before $name] 0]]
+    if {[[$inst getMaster] getWidth] != [$old_master getWidth]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement -max_displacement $::env(LEGALIZE_REACH)
+set free [lmap name [dict keys $cells_before] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    format "%s (%s to %s)" $name [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]
+}]
+utl::info FLW 1113 "[llength $locked] cells locked; [llength $free] old cells may move: [lrange $free 0 19]"
+
+# Should a changed cell find no place within its fence, every cell may
+# move, and the nets of moved cells are routed again below
+if {[catch {detailed_placement -max_displacement $::env(LEGALIZE_REACH)} message]} {
+    utl::warn FLW 1114 "Legalization with unchanged cells locked failed ($message); legalizing all cells"
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set locked {}
+    detailed_placement -max_displacement $::env(LEGALIZE_REACH)
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 utl::info FLW 1109 "Placement violations after the repair [check_placement -verbose]."
 
