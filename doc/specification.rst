@@ -933,8 +933,10 @@ the two clocks are unrelated and the ring ports have 2.5 ns, so the longer
 tree costs nothing there.
 
 The last register of the shared reset pipeline, which drives ``port_rst_n`` of
-every partition, is the one register of the top clocked apart from the rest.
-The top's ECO on the routed layout hangs it, through a buffer of its own, from
+every partition, is meant to be the one register of the top clocked apart from
+the rest. The top's ECO stage on the routed layout (``TOP_ECO=1`` in the
+release; its route has not yet finished, so the layout of record does not have
+it) hangs it, through a buffer of its own, from
 the net of its own clock path that brings it closest to 180 ps ahead of its
 leaf, and then repairs the hold of its outputs, which reach the stations
 within a few tens of microns. It drives no top-level port, so the rule for
@@ -1110,9 +1112,9 @@ the shared register and the branch of its buffer tree to the partition pin,
 which is about 380 um of repeated wire. On the top's global route
 (link_cluster_grt_8) the register stood in the spine's south half and its
 branch to ``u_port3``'s pin took about 490 ps at SS, 161 ps over. The top's
-ECO on the routed layout therefore clocks that register early (section 8.5),
-which is allowed because its outputs have no setup problem elsewhere and
-their hold is repaired in the same step. ``scan_in`` and ``scan_out`` chain
+ECO stage therefore clocks that register early (section 8.5), since its
+outputs have setup to spare elsewhere, and repairs their hold in the same
+step. ``scan_in`` and ``scan_out`` chain
 from partition to partition in the same way as the ring and take the ring's
 budgets in functional mode. At the top, the ``scan_in`` and ``scan_out`` ports
 carry nothing in functional mode; their wires there are bounded by the 3.0 ns

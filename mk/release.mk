@@ -68,6 +68,7 @@ rebuild-link_port:
 # ----------------------------------------------------------------------
 
 TOP_WORK_DIR = build/link_cluster
+TOP_RESULTS_DIR = $(TOP_WORK_DIR)/results/asap7/link_cluster/base
 
 # Hook scripts by the stage that runs them, so that a change to the
 # clock tree's script does not place the top again
@@ -101,14 +102,27 @@ rebuild-link_cluster-grt: rebuild-link_cluster-place
 	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) \
 	    -- $(RELEASE_MAKE) grt-link_cluster
 
+# The top's ECO (TOP_ECO=1) sits between the route and the final stage.
+# Its detailed route went over every net's guides and was stopped at 40%
+# of its first iteration (link_cluster_route_4), so by default the final
+# stage reads the routed database itself, as it did for that run.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
+TOP_FINAL_FROM = $(TOP_WORK_DIR)/eco.odb
+else
+TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed.odb
+endif
+
 rebuild-link_cluster: rebuild-link_cluster-grt
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
 	    -- $(RELEASE_MAKE) route-link_cluster
+ifeq ($(TOP_ECO),1)
 	$(STAGE) top-eco $(TOP_WORK_DIR)/eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_ECO_SCRIPTS) \
 	    -- $(RELEASE_MAKE) eco-link_cluster
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/eco.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
+endif
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_FINAL_FROM) $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
-	    -- $(RELEASE_MAKE) final-link_cluster
+	    -- bash -c "cp $(TOP_FINAL_FROM) $(TOP_RESULTS_DIR)/5_route.odb && $(RELEASE_MAKE) final-link_cluster"
 
 # ----------------------------------------------------------------------
 # Sign-off runs and own checks
