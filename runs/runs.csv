@@ -45,3 +45,5 @@ link_port_eco_2,link_port,ECO with supply straps and Vt swap,5.2,0.0,4.3,0,0,,li
 link_port_signoff_3,link_port,sign-off (SIGNOFF PASS),5.4,0.0,4.3,0,0,,link_port_ir_2.rst
 link_cluster_cts_8,link_cluster,clock tree (final partition views),-104.4,-863.0,-12.5,,,,link_cluster_cts_4.rst
 link_cluster_grt_8,link_cluster,global route (final partition views),-161.2,-727.5,-40.4,0,,,link_cluster_cts_4.rst
+link_cluster_route_4,link_cluster,detailed route and final (no ECO),-70.5,-172.2,-9.3,0,170,7655.0,link_cluster_route_4.rst
+link_cluster_signoff_3,link_cluster,sign-off by groups on route_4 (no DRC),-70.5,,-227.9,,,,link_cluster_route_4.rst
