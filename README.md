@@ -12,26 +12,29 @@ of the register ring.
 
 ![link_port routed](runs/link_port_route.png)
 
-![link_cluster routed](runs/link_cluster_route.png)
-
-![link_cluster placed, at the global route of link_cluster_grt_8](runs/link_cluster_grt.png)
+![link_cluster routed, link_cluster_route_4](runs/link_cluster_route.png)
 
 The design is **not signed off**: the partition is, the top is not.
 `link_port` was rebuilt from the RTL with `make rebuild-link_port`, with
 supply straps over its register files added on the routed database, and
 its full sign-off run gives **SIGNOFF PASS** (run link_port_signoff_3,
 commit 83056ec): 27 checks pass, static drop 0.63% against 1%, setup
-+5.4 ps and hold +4.3 ps. The top was rebuilt on the partition's final
-views up to the global route (run link_cluster_grt_8): no overflow, where
-the last detailed-routed top (link_cluster_route_3, whose build folder
-was lost with its machine) had 1,614 and ended with 2,111 router
-violations. The top has not been detailed-routed again, so its sign-off
-records are still those of link_cluster_route_3 (link_cluster_signoff_1
-and _2), with every miss in `signoff/pending`. The RTL is frozen
-(specification section 14.1) at commit a1d04bb. The layout picture of
-the partition is of link_port_signoff_3's layout; that of the top is of
-link_cluster_route_3. Each figure below names its run and the commit
-whose flow made it.
++5.4 ps and hold +4.3 ps. The top was detailed-routed on the partition's
+final views (run link_cluster_route_4, from the global route of
+link_cluster_grt_8, flow commit 8f8080e): 170 router violations are left,
+all at the west edge of the four mirrored partitions, against 2,111 on
+link_cluster_route_3. Its final layout was made from the routed database
+with the partition's GDS merged. Sign-off ran on it by groups
+(link_cluster_signoff_3, section 5 of `runs/link_cluster_route_4.rst`):
+setup -70.5 ps at SS on the reset pipeline's paths to the far partitions,
+hold -8.8 ps at FF in func and -227.9 ps at SS in shift, with every miss
+in `signoff/pending`; DRC was not run on this layout. The top's new ECO
+stage (early launch of the last reset stage, slew, setup and hold repair)
+ran its repair on the routed top, but its route went over every net and
+was stopped, so the layout of record does not have it. The RTL is frozen
+(specification section 14.1) at commit a1d04bb. The layout pictures are
+of link_port_signoff_3's and link_cluster_route_4's layouts. Each figure
+below names its run and the commit whose flow made it.
 
 ## Targets and results
 
@@ -52,10 +55,13 @@ results.
 | `link_port` DRC, LVS, routing | clean | clean (router: 0 violations) | link_port_signoff_3, 83056ec |
 | `link_port` power, workload at TT | (no limit) | 131.3 mW | link_port_signoff_3, 83056ec |
 | `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | link_port_signoff_3, 83056ec |
-| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -370.7 ps SS (1,370 endpoints); hold -13.6 ps SS, -36.7 ps FF in func, -703.9 ps SS in shift | link_cluster_route_3, 01a999c |
-| `link_cluster` mean insertion delay | about 300 ps | 884.5 ps SS, 504.4 ps FF after the tree (partition pins at 510 to 511 ps SS) | link_cluster_cts_8, 8f8080e |
-| Skew across a partition boundary | 30 ps | up to 56.3 ps after the tree (135.7 ps on link_cluster_route_3) | link_cluster_cts_8, 8f8080e |
-| `link_cluster` detailed route | clean | 2,111 violations after 9 iterations on link_cluster_route_3 (overflow 1,614); the new global route has overflow 0, not yet detailed-routed | link_cluster_route_3, 01a999c; link_cluster_grt_8, 8f8080e |
+| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -70.5 ps SS (6 endpoints); hold -8.8 ps FF in func (136 line inputs), -227.9 ps SS in shift (reset and scan inputs) | link_cluster_signoff_3 on link_cluster_route_4, 8f8080e |
+| `link_cluster` mean insertion delay | about 300 ps | 784.1 ps SS, 454.4 ps FF on the extracted final layout (partition pins at 406 to 452 ps SS) | link_cluster_route_4, 8f8080e |
+| Skew across a partition boundary | 30 ps | up to 70.9 ps on the extracted final layout (56.3 ps after the tree) | link_cluster_route_4, link_cluster_cts_8, 8f8080e |
+| `link_cluster` detailed route | clean | 170 violations after 9 iterations, all at the mirrored partitions' west edge (overflow 0; 2,111 on link_cluster_route_3) | link_cluster_route_4, 8f8080e |
+| `link_cluster` LVS | clean | clean: 0 shorts, 0 of 57,603 nets open, every port labelled | link_cluster_signoff_3 on link_cluster_route_4, 8f8080e |
+| `link_cluster` static drop | 2.0% | own check 1.26% VDD, 1.01% VSS at the partition pins (sign-off's check: `tool:` row, 39.0%) | link_cluster_route_4, link_cluster_signoff_3, 8f8080e |
+| `link_cluster` power, workload at TT | (no limit) | 1,089.2 mW, each partition at its own run's 131.3 mW | link_cluster_signoff_3, 8f8080e |
 | SLVT share | at most 25% of cells | 0.3% partition (placement) | link_port_cts_2, 0f4885f |
 | Partition starting utilization | 52% | 52.9% placed | link_port_cts_2, 0f4885f |
 | Partition size | about 25,000 cells (estimate) | 47,037 synthesized, 54,295 final | link_port_signoff_2, link_port_route_2, 50a2bf6 |
@@ -86,27 +92,30 @@ Closed in this state:
   routed database (supply straps over the register files, timing repair,
   Vt swap for slew), and **SIGNOFF PASS** in its full sign-off run
   (link_port_signoff_3): static drop 0.63% against 1%, LVS and DRC clean;
-- the top rebuilt on the partition's final views up to the global route
-  (link_cluster_grt_8): hold cells stand in the fences of the banks they
-  feed, and the global route has no overflow; bank balance, a `ring_clk`
-  delay chain for shift and the re-hanging of late leaves took the skew
-  across a partition boundary from 132 to 56 ps after the tree (94.5 ps
-  on the global routes);
-- the top's last detailed-routed layout (link_cluster_route_3, on the
-  earlier partition views), merged with the partition's GDS; in its
-  sign-off runs lock, design, size, structure, equiv, crossings, placement,
-  parasitics, corners, grid, macros, power, sdc, constrained and
-  exceptions pass (link_cluster_signoff_1 and _2);
+- the top rebuilt on the partition's final views (link_cluster_grt_8,
+  then link_cluster_route_4): hold cells stand in the fences of the banks
+  they feed, the global route has no overflow, and the detailed route
+  ends with 170 violations (2,111 on link_cluster_route_3); bank balance,
+  a `ring_clk` delay chain for shift and the re-hanging of late leaves
+  took the skew across a partition boundary from 132 to 56 ps after the
+  tree (70.9 ps on the extracted final layout);
+- the top's final layout of link_cluster_route_4, merged with the
+  partition's GDS; in its sign-off runs by group (link_cluster_signoff_3)
+  size, structure, equiv, crossings, placement, parasitics, corners,
+  grid, macros, power and LVS pass (no short, no open: 91 shorts on
+  link_cluster_route_3), output setup and output hold now pass,
+  and the project's top drop check reads 1.26% and 1.01% against 2%;
 - the top's gate-level simulation: the bench arms the design's assertions
   once every partition is held in reset, and `signoff --only gatesim` on
   the top passed 24 of 24;
 - flat timing of both levels' extracted layouts in both modes and all
-  three corners (run link_cluster_route_3): in func, setup -370.7 ps at SS
-  and hold -44.8 ps at FF; in shift, hold -703.9 ps at SS; these misses
-  are listed below, and the partition's port budgets with the flat slack
+  three corners, last run on link_cluster_route_3: in func, setup
+  -370.7 ps at SS and hold -44.8 ps at FF; in shift, hold -703.9 ps at SS
+  (not repeated on link_cluster_route_4, see below); the partition's port budgets with the flat slack
   on each side of the boundary are in `runs/link_cluster_flat_1.txt`;
-- the bus plan (`doc/bus_plan.rst`) generated from the detailed-routed top:
-  10,296 partition pins traced, none untraced;
+- the bus plan (`doc/bus_plan.rst`) generated from the final layout of
+  link_cluster_route_4: 10,296 partition pins traced, none untraced, bit
+  order holds;
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
   simulation, bus plan (`doc/bus_plan.rst`), flat timing and the top
@@ -115,51 +124,62 @@ Closed in this state:
 
 Open (`signoff/pending` lists the sign-off items):
 
-- the top's detailed route, GDS and sign-off on the new layout: not run
-  in this state, since the rebuild of both levels took this session's
-  time. The items below come from link_cluster_route_3 and stay until a
-  new top is signed off;
-- the top's timing: on link_cluster_route_3, setup -370.7 ps at SS on
-  the switch inputs' hold cells, hold -36.7 ps at FF in func and -703.9 ps
-  at SS in shift. On the new global route (link_cluster_grt_8) setup is
-  -161.2 ps at SS, worst on the reset pipeline's paths to the far
-  partitions' `port_rst_n`, and hold -36.2 ps at FF on paths from a
-  partition into a station, where the partitions' registers come about
-  30 ps after the top's at FF and before them at SS;
-- the top's clock plan: mean insertion 884.5 ps at SS after the tree
-  (target about 300 ps), since each partition pin is reached about 510 ps
-  from the clock port and the partition adds 357 ps; the boundary skew is
-  56.3 ps after the tree against 30 ps, and one port register is 49.0 ps
-  off the mean at FF against 47 ps (link_cluster_cts_8);
-- the top's routing on link_cluster_route_3: 2,111 router violations, 13
-  DRC rules broken where they stand, and 91 LVS shorts (one joining VDD
-  and VSS);
-- the top's electrical checks on link_cluster_route_3: slew over 320 ps on
-  561 pins at SS, clock-pin slew 253.9 ps at TT on two pins, and 4,194
-  ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is set;
-- the top's shift-mode port skew on link_cluster_route_3 (0.698 ns at SS
-  at the ring bridge's `ring_clk` registers), which the `ring_clk` delay
-  chain now in the flow brings to within 8 ps of `link_clk`'s mean at the
-  tree;
+- the top's timing on link_cluster_route_4 (link_cluster_signoff_3):
+  setup -70.5 ps at SS on the last reset stage's paths to `port_rst_n` of
+  `u_port3`, `u_port4` and `u_port2`; hold -8.8 ps at FF in func on 136
+  line inputs, whose nets have no top cell, since at FF the partitions'
+  registers come 28 ps after the top's mean and at SS 2 ps before it; and
+  hold in shift down to -227.9 ps at SS on `ring_rst_n`, `link_rst_n` and
+  `scan_in` into the reset synchronizers and the ring bridge, whose hold
+  the flow SDC waives, so the flow never repaired it;
+- the top's ECO stage (`make eco-link_cluster`, `TOP_ECO=1` in the
+  release): its repair on link_cluster_route_4 placed 708 slew buffers
+  and 273 hold cells and hung the last reset stage 179 ps early, but its
+  detailed route took up every net (535,994 guides) and was stopped at
+  40% of its first iteration, on course for 2.5 hours. The ECO's own
+  nets alone must be routed, or the ECO given a full route's time; it
+  must also take the shift mode's input hold;
+- the top's routing on link_cluster_route_4: 170 router violations (132
+  metal spacing, 37 end-of-line spacing, one end-of-line keep-out), and
+  168 in 6 rules in sign-off's routing check, all at
+  x = 406.5 to 406.6 um, where the top's wires enter the pins on the west
+  edge of the mirrored partitions and meet their blockage or M6 supply
+  pins; the left column's pins show none. The floorplan's placement of
+  the right column against the M5 tracks is the suspect. DRC was not run
+  on this layout (on link_cluster_route_3 it broke 13 rules);
+- the top's electrical checks on link_cluster_route_4: slew over 320 ps
+  on 421 pins at SS, and 4,148 ports that meet logic without a buffer,
+  since `DONT_BUFFER_PORTS` is set;
+- the top's clock checks in sign-off pass on link_cluster_route_4 (clock-pin
+  slew and the shift port skew of link_cluster_route_3 are gone); the own
+  clock report still reads the following against the specification's
+  targets;
+- the top's clock plan: mean insertion 784.1 ps at SS on the extracted
+  layout (target about 300 ps), since each partition pin is reached about
+  430 ps from the clock port and the partition adds 357 ps; the boundary
+  skew is 70.9 ps against 30 ps, and one port register is 55.0 ps (SS)
+  and 65.9 ps (FF) off the mean against 47 ps (own clock report,
+  link_cluster_route_4);
 - the top's static drop in sign-off: `tool:` the check gives each
-  partition's current to one node at its centre and reads 59.3% and 52.2%
-  there. The project's `make check-top-drop` stands in; the grid now in
-  the flow reads 1.26% and 1.01% against 2% on its floorplan (run
-  link_cluster_cts_5), and it has not been run on a routed top. The
-  sign-off check was not tried again in this state, since no routed top
-  exists on the machine that rebuilt both levels;
+  partition's current to one node at its centre on M1 and reads 39.0%
+  (VDD) and 35.0% (VSS) there on link_cluster_route_4. The project's
+  `make check-top-drop` stands in and passes on that layout (1.26% VDD,
+  1.01% VSS against 2%, with the partition's own 0.63% to add);
+- flat timing was not run on link_cluster_route_4: the partition's
+  sign-off folder on this machine holds no parasitics, and its sign-off
+  run was not repeated. The latest flat figures are those of
+  link_cluster_route_3;
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
-- CI takes 30 to 47 minutes (47 for commit faf92cb from a clean clone,
-  with the partition's ECO and the top's tree on the machine), over the
-  20-minute aim.
+- CI takes 30 to 47 minutes (40 for commit ed756e9 from a clean clone,
+  beside the top's ECO), over the 20-minute aim.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs in 30 to 47
-minutes on 4 threads (47 minutes for commit faf92cb from a clean clone,
-with other runs on the machine):
+minutes on 4 threads (40 minutes for commit ed756e9 from a clean clone,
+beside the top's ECO; 9 of 9 steps passed):
 
 - `signoff run signoff/link_cluster.toml --only lock,design,bench,coverage,mutants`,
   and the four-state reset simulation;
@@ -185,6 +205,7 @@ Other targets:
 | `make flat-timing`, `make bus-plan` | flat timing of both levels from the sign-off runs, the bus plan from the routed top |
 | `make function`, `make early-link_port`, `make early-link_cluster` | sign-off checks |
 | `make rebuild-link_port`, `make rebuild-link_cluster-place`, `make rebuild-link_cluster-grt`, `make rebuild-link_cluster` | the release rebuild of each level on 8 threads, the top in steps to placement, global route or GDS; a stage runs again only when its inputs' content changed |
+| `make eco-link_cluster`, `make rebuild-link_cluster TOP_ECO=1` | the top's ECO on its routed database (early launch of the last reset stage, slew, setup and hold repair, route), alone or inside the release; its route has not yet finished once |
 | `make check-top-drop` | the project's static drop of the top grid (`TOP_DROP_ODB=FILE.odb` for another layout), standing in for sign-off's top drop check |
 | `make signoff` | both levels from the RTL to GDS, both sign-off runs and every own check (not yet run end to end: the partition part ran in full for link_port_signoff_3) |
 
