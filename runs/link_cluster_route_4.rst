@@ -177,6 +177,21 @@ lvs            pass     no short, no open among 57,603 nets, all 8,522 ports
                         labelled (91 shorts on link_cluster_route_3)
 =============  =======  ==========================================================
 
+Worst setup and hold slack of the top in sign-off's timing, by mode and
+corner (ps; the partitions are timed through their views, so these are
+not flat figures):
+
+=====  ======  ==========  =========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  =========
+func   SS      -70.5       +5.1
+func   TT      +120.2      +0.5
+func   FF      +222.8      -8.8
+shift  SS      +5,962.9    -227.9
+shift  TT      +6,201.2    -150.5
+shift  FF      +6,330.0    -138.5
+=====  ======  ==========  =========
+
 The project's own drop check on the same layout
 (``make check-top-drop TOP_POWER_JSON=`` the power part's report) passes:
 1.26% on VDD at the partition pins of the left column and 1.01% on VSS,
