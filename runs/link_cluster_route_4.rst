@@ -39,10 +39,13 @@ None of the 170 left lies at the spine's south corners, where route_3 had
 of the left column (x = 226.69 um): 132 metal spacing, 37 end-of-line
 spacing and one end-of-line keep-out, on M4, M5 and M6. Each is between a
 top wire that enters a partition pin and the partition's blockage at its
-edge, or one of its M6 supply pins. The left column's pins are reached
-the same way without a violation, so the cause lies in where the top's
-M5 tracks fall against the mirrored copies' edge; it is for the
-floorplan (section 5). The antenna check found no violation. Wire:
+edge, or one of its M6 supply pins. The left column's pins face the
+same edge of the same abstract without a violation. The top's tracks do
+not explain it: the M5 tracks (x = 12 nm + 48 nm k) and the M6 tracks
+(60 nm + 48 nm k) put both spine edges (226.692 and 406.644 um) halfway
+between two tracks, so the cause lies in how the router reaches the
+mirrored copies' pins, which is not yet found (section 6). The antenna
+check found no violation. Wire:
 1,657,711 um, 490,741 vias.
 
 3 ECO
@@ -211,7 +214,7 @@ has to read the shift constraints of these ports.
 
 - Route the ECO's nets alone, or give the ECO stage a full route's time;
   add the shift inputs' hold to its repair.
-- Place the right column so that the top's M5 tracks keep their spacing
-  from the mirrored partitions' west edge, which ends the routing
-  violations.
+- Find why the router reaches the mirrored partitions' pins too close to
+  their blockage and M6 supply pins while the left column's are clean:
+  compare the access points that it picks on both columns' pins.
 - DRC on the routed top, then the full sign-off run and flat timing.
