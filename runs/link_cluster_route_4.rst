@@ -43,9 +43,18 @@ edge, or one of its M6 supply pins. The left column's pins face the
 same edge of the same abstract without a violation. The top's tracks do
 not explain it: the M5 tracks (x = 12 nm + 48 nm k) and the M6 tracks
 (60 nm + 48 nm k) put both spine edges (226.692 and 406.644 um) halfway
-between two tracks, so the cause lies in how the router reaches the
-mirrored copies' pins, which is not yet found (section 6). The antenna
-check found no violation. Wire:
+between two tracks. The top's own M6 straps differ: the 49 supply straps
+of the core grid that cross the spine (0.288 um wide, every 10.8 um) run
+from x = 229.392 um, 2.7 um clear of the left column, to x = 406.541 um,
+only 0.103 um short of the right column's edge. On the left the router
+reaches a partition pin straight along its M6 track (``rx2_port_data[110]``:
+one M6 wire from 226.640 um); on the right that track ends against a
+strap's end, and the router comes in on M4, climbs through M5 and drops
+onto the pin (``rx5_port_data[110]``: M4 to 406.620 um, vias to M5 and
+M6), close to the partition's blockage. The violations with VDD on M6 are
+the straps' ends themselves, and those on M4 and M5 are the detours. The
+core grid's straps must stop as far from the right column as from the
+left (section 6). The antenna check found no violation. Wire:
 1,657,711 um, 490,741 vias.
 
 3 ECO
@@ -214,7 +223,8 @@ has to read the shift constraints of these ports.
 
 - Route the ECO's nets alone, or give the ECO stage a full route's time;
   add the shift inputs' hold to its repair.
-- Find why the router reaches the mirrored partitions' pins too close to
-  their blockage and M6 supply pins while the left column's are clean:
-  compare the access points that it picks on both columns' pins.
+- Stop the core grid's M6 straps clear of the right column, as they stop
+  2.7 um clear of the left one (flow/link_cluster/pdn.tcl, a floorplan
+  change and so a rebuild of the top), which should end the routing
+  violations.
 - DRC on the routed top, then the full sign-off run and flat timing.

@@ -144,9 +144,11 @@ Open (`signoff/pending` lists the sign-off items):
   168 in 6 rules in sign-off's routing check, all at
   x = 406.5 to 406.6 um, where the top's wires enter the pins on the west
   edge of the mirrored partitions and meet their blockage or M6 supply
-  pins; the left column's pins show none. The M4 to M6 tracks fall alike
-  against both columns' spine edges (each edge halfway between two
-  tracks), so the cause is not the tracks and is not yet found. DRC was not run
+  pins; the left column's pins show none. The cause found: the core
+  grid's 49 M6 straps across the spine end 0.103 um from the right
+  column's edge (2.7 um from the left's), so the router reaches the right
+  column's pins by M4 and M5 detours beside the partitions' blockage; the
+  straps must stop clear of both columns (a floorplan change). DRC was not run
   on this layout (on link_cluster_route_3 it broke 13 rules);
 - the top's electrical checks on link_cluster_route_4: slew over 320 ps
   on 421 pins at SS, and 4,148 ports that meet logic without a buffer,
