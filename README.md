@@ -25,8 +25,9 @@ link_cluster_grt_8, flow commit 8f8080e): 170 router violations are left,
 all at the west edge of the four mirrored partitions, against 2,111 on
 link_cluster_route_3. Its final layout was made from the routed database
 with the partition's GDS merged. Sign-off ran on it by groups
-(link_cluster_signoff_3, section 5 of `runs/link_cluster_route_4.rst`):
-setup -70.5 ps at SS on the reset pipeline's paths to the far partitions,
+(link_cluster_signoff_3, in the record of link_cluster_route_4, section
+5): LVS is clean and the clock checks pass; setup is -70.5 ps at SS on
+the reset pipeline's paths to the far partitions,
 hold -8.8 ps at FF in func and -227.9 ps at SS in shift, with every miss
 in `signoff/pending`; DRC was not run on this layout. The top's new ECO
 stage (early launch of the last reset stage, slew, setup and hold repair)
