@@ -226,5 +226,11 @@ has to read the shift constraints of these ports.
 - Stop the core grid's M6 straps clear of the right column, as they stop
   2.7 um clear of the left one (flow/link_cluster/pdn.tcl, a floorplan
   change and so a rebuild of the top), which should end the routing
-  violations.
+  violations. A probe of the grid step alone on this run's floorplan
+  database (pdngen only, nothing written) read the VDD straps' ends at
+  +2.700 um from the left column and -0.103 um from the right, and the
+  VSS straps' at +2.508 and -4.524 um. With ``-halo {2.7 0 2.7 0}`` on
+  the partitions' macro grid, the right ends moved to -4.332 (VDD) and
+  -4.524 um (VSS), and all but one left end moved beyond 5 um. That
+  change is not in the flow yet: it has not been routed.
 - DRC on the routed top, then the full sign-off run and flat timing.
