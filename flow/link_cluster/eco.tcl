@@ -268,6 +268,10 @@ utl::info FLW 1110 "[dict size $changed_cells] cells new, resized or moved, $rer
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The repaired placement is kept, since the route below took up every
+# net on link_cluster_route_4 and was stopped before it ended
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # ----------------------------------------------------------------------
 # Detailed route, antennas, fill
 # ----------------------------------------------------------------------
