@@ -65,9 +65,15 @@ set_input_delay  {*}$link_reference -min 0   $switch_inputs
 set_output_delay {*}$link_reference -max 620 $switch_outputs
 set_output_delay {*}$link_reference -min 0   $switch_outputs
 
-# Line links, FEC sublayer beyond the cluster edge
+# Line links, FEC sublayer beyond the cluster edge. The line inputs run
+# from the top's ports to the partition's pins with no top cell between,
+# and at the top they are timed against the top's mean arrival, which at
+# FF is 29 ps ahead of the partition's registers (link_cluster_eco_1);
+# flat timing read their hold 33 ps worse than sign-off did. The flow
+# therefore repairs their hold 45 ps early, a margin of the flow only:
+# sign-off holds the partition to the specification's budget of 0.
 set_input_delay  {*}$link_reference -max 470 $line_inputs
-set_input_delay  {*}$link_reference -min 0   $line_inputs
+set_input_delay  {*}$link_reference -min -45 $line_inputs
 set_output_delay {*}$link_reference -max 470 $line_outputs
 set_output_delay {*}$link_reference -min 0   $line_outputs
 

@@ -98,11 +98,12 @@ views-link_cluster:
 
 # Each stage starts from the database of the stage before it. After new
 # partition views, 'make layout-link_cluster' rebuilds everything from
-# the placed top.
+# the placed top, the ECO on the global route included.
 .PHONY: layout-link_cluster
 layout-link_cluster:
 	$(MAKE) --no-print-directory cts-link_cluster
 	$(MAKE) --no-print-directory grt-link_cluster
+	$(MAKE) --no-print-directory eco-link_cluster
 	$(MAKE) --no-print-directory route-link_cluster
 	$(MAKE) --no-print-directory final-link_cluster
 
@@ -117,6 +118,7 @@ grt-link_cluster:
 	$(call flow_make,link_cluster,run RUN_SCRIPT=$(ROOT)/flow/link_cluster/global_route.tcl \
 	    RUN_LOG_NAME_STEM=5_1_grt $(TOP_STAGE))
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/grt.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_WORK)/grt.sdc
 	$(MAKE) --no-print-directory clock-report-link_cluster STAGE_DB=5_1_grt.odb
 
 route-link_cluster:

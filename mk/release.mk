@@ -73,14 +73,15 @@ TOP_RESULTS_DIR = $(TOP_WORK_DIR)/results/asap7/link_cluster/base
 # Hook scripts by the stage that runs them, so that a change to the
 # clock tree's script does not place the top again
 TOP_DIR               = flow/link_cluster
-TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_DIR)/,die_size.tcl partition_place.tcl pdn.tcl pin_place.tcl) \
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_DIR)/,die_size.tcl partition_place.tcl pdn.tcl post_pdn.tcl \
+                        spine_straps.tcl pin_place.tcl) \
                         flow/scripts/make_tracks.tcl
 TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl test_nets.tcl place_repair.tcl report_timing.tcl)
 TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl cts_repair.tcl \
                         clock_report.tcl view_latency.tcl)
 TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl
-TOP_ECO_SCRIPTS       = $(addprefix $(TOP_DIR)/,eco_shift.tcl eco.tcl eco_route.tcl eco_place.tcl eco_straps.tcl) \
-                        constraints/link_cluster.shift.sdc flow/scripts/extract_spef.tcl mk/flow_eco.mk
+TOP_ECO_SCRIPTS       = $(addprefix $(TOP_DIR)/,eco_shift.tcl eco.tcl eco_place.tcl) \
+                        constraints/link_cluster.shift.sdc mk/flow_eco.mk
 TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
@@ -103,26 +104,31 @@ rebuild-link_cluster-grt: rebuild-link_cluster-place
 	$(STAGE) top-grt $(TOP_WORK_DIR)/grt.odb $(TOP_WORK_DIR)/cts.odb $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) \
 	    -- $(RELEASE_MAKE) grt-link_cluster
 
-# The top's ECO sits between the route and the final stage, and its
-# database is the layout of record (link_cluster_eco_1). TOP_ECO=0 gives
-# the final stage the routed database itself, as link_cluster_route_4 had.
+# The top's ECO sits between the global route and the detailed route:
+# hold repair under the shift constraints, the reset stage's early
+# launch, and setup, hold and slew repair under the flow's, each closed
+# by an incremental global route. TOP_ECO=0 routes the global route as
+# grt-link_cluster saved it.
 TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
-TOP_FINAL_FROM = $(TOP_WORK_DIR)/eco.odb
+TOP_ROUTE_FROM = $(TOP_WORK_DIR)/eco
 else
-TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed.odb
+TOP_ROUTE_FROM = $(TOP_WORK_DIR)/grt
 endif
 
 rebuild-link_cluster: rebuild-link_cluster-grt
-	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) \
-	    -- $(RELEASE_MAKE) route-link_cluster
 ifeq ($(TOP_ECO),1)
-	$(STAGE) top-eco $(TOP_WORK_DIR)/eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_ECO_SCRIPTS) \
+	$(STAGE) top-eco $(TOP_WORK_DIR)/eco.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) $(TOP_ECO_SCRIPTS) \
+	    $(TOP_DIR)/clock_report.tcl \
 	    -- $(RELEASE_MAKE) eco-link_cluster
 endif
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_FINAL_FROM) $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
+	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) \
+	    -- bash -c "cp $(TOP_ROUTE_FROM).odb $(TOP_RESULTS_DIR)/5_1_grt.odb && \
+	                cp $(TOP_ROUTE_FROM).sdc $(TOP_RESULTS_DIR)/5_1_grt.sdc && \
+	                $(RELEASE_MAKE) route-link_cluster"
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
-	    -- bash -c "cp $(TOP_FINAL_FROM) $(TOP_RESULTS_DIR)/5_route.odb && $(RELEASE_MAKE) final-link_cluster"
+	    -- bash -c "cp $(TOP_WORK_DIR)/routed.odb $(TOP_RESULTS_DIR)/5_route.odb && $(RELEASE_MAKE) final-link_cluster"
 
 # ----------------------------------------------------------------------
 # Sign-off runs and own checks

@@ -164,11 +164,16 @@ foreach corner $::env(CORNERS) {
 
 # Into a partition: its registers' arrival less that of the top register
 # that launches. Out of it: the capturing top register's arrival less the
-# partition's. Positive values favour setup and cost hold.
+# partition's. Positive values favour setup and cost hold. The reset
+# pipeline's last stage, which the ECO hangs on clock_early_reset_net to
+# launch about 180 ps early on purpose (useful skew for port_rst_n), is
+# left out of the boundary skew and reported on a line of its own.
 set table [open $stem.boundary.rpt w]
 puts $table [format "%-9s %-6s %9s %9s %9s %9s %6s %6s" partition corner \
     "in min" "in max" "out min" "out max" "in" "out"]
 set worst 0.0
+set early_launchers {}
+set early_offsets {}
 foreach name $partitions {
     set launchers {}
     foreach path [find_timing_paths -to [get_pins $name/*] -path_delay max -corner slow \
@@ -176,7 +181,14 @@ foreach name $partitions {
         set start [get_property $path startpoint]
         if {[get_property $start is_port]} continue
         set pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
-        if {[llength $pin] && [register_time $pin slow] ne ""} { lappend launchers $pin }
+        if {![llength $pin] || [register_time $pin slow] eq ""} continue
+        set clock_net [get_nets -quiet -of_objects $pin]
+        if {[llength $clock_net] && [get_full_name $clock_net] eq "clock_early_reset_net"} {
+            if {[get_full_name $pin] ni $early_launchers} { lappend early_launchers [get_full_name $pin] }
+            lappend early_offsets $name $pin
+            continue
+        }
+        lappend launchers $pin
     }
     set capturers {}
     foreach path [find_timing_paths -from [get_pins $name/link_clk] -path_delay max -corner slow \
@@ -202,8 +214,20 @@ foreach name $partitions {
             [llength $in] [llength $out]]
     }
 }
+set early_worst ""
+foreach {name pin} $early_offsets {
+    foreach corner $::env(CORNERS) {
+        set value [expr {[dict get $partition_arrival $corner $name] - [register_time $pin $corner]}]
+        puts $table [format "%-9s %-6s %9.1f  from the early reset stage %s" $name $corner $value [get_full_name $pin]]
+        if {$early_worst eq "" || $value > $early_worst} { set early_worst $value }
+    }
+}
 close $table
-lappend lines "boundary skew, largest (ps)" [format "%.1f (target 30)" $worst]
+lappend lines "boundary skew, largest (ps)" [format "%.1f (target 30; early reset stage left out)" $worst]
+if {$early_worst ne ""} {
+    lappend lines "early reset stage into partitions, largest (ps)" \
+        [format "%.1f (%s, launches early on purpose)" $early_worst [join $early_launchers]]
+}
 
 # ----------------------------------------------------------------------
 # Summary

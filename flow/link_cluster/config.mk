@@ -73,7 +73,15 @@ export MACRO_ROWS_HALO_Y = 0.54
 # ----------------------------------------------------------------------
 
 export PDN_TCL           = $(ROOT)/flow/link_cluster/pdn.tcl
-export POST_PDN_TCL      = $(ROOT)/flow/link_cluster/pin_place.tcl
+export POST_PDN_TCL      = $(ROOT)/flow/link_cluster/post_pdn.tcl
+
+# pdngen ends the spine's M6 straps 0.103 um short of the mirrored
+# partitions, where the detailed route of link_cluster_route_4 left all
+# its 170 violations. post_pdn.tcl cuts each end within STRAP_NEAR um of
+# a partition back to STRAP_CLEAR um from it (spine_straps.tcl), as
+# link_cluster_eco_1 did on its routed database.
+export STRAP_CLEAR       = 2.7
+export STRAP_NEAR        = 1.0
 
 # ----------------------------------------------------------------------
 # Placement
@@ -146,13 +154,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/scripts/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# The global route still overflows at the spine's two south corners, in
-# the channel between the outer south bank and its partition, where the
-# hold cells of the switch inputs stand (1,614 with the 14 um strip).
-# global_route.tcl takes the route with its overflow and without repair,
-# and detailed routing stops after a fixed number of iterations. Each
-# antenna round reruns the router's first passes over the whole top.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The global route has no overflow since link_cluster_grt_8. The
+# detailed route stops after a fixed number of iterations: the full route
+# of link_cluster_eco_1 went from 17,624 violations to 2 in its first
+# seven of 16. Each antenna round reruns the router's first passes over
+# the whole top.
+export DETAILED_ROUTE_END_ITERATION = 16
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ----------------------------------------------------------------------

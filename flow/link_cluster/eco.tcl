@@ -1,17 +1,16 @@
 # ======================================================================
-# eco.tcl    Timing repair of the routed top, functional mode
+# eco.tcl    Timing repair of the globally routed top, functional mode
 # ======================================================================
 
 # Second session of the top's ECO. It reads the top as eco_shift.tcl left
-# it (5_4_eco_shift.odb) with the parasitics that extract_spef.tcl wrote
-# from the routed top, and writes 5_4_eco_func.odb, which eco_route.tcl
-# routes. The nets that the shift-mode repair changed (reset and scan
-# inputs, which functional mode times only by set_max_delay) keep their
-# routed parasitics where their pins still match and placement estimates
-# elsewhere. The ECO can run again on the same input.
+# it (5_1_eco_shift.odb) under the flow's constraints, on the global
+# route's parasitics, and writes 5_1_grt.odb and 5_1_grt.sdc, which the
+# flow's detailed route reads. The global route is brought up to date
+# after each edit (incremental global route), so the detailed route
+# starts from guides that include the ECO's cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ROOT)/flow/link_cluster/eco_place.tcl
-load_design 5_4_eco_shift.odb 5_route.sdc
+load_design 5_1_eco_shift.odb 5_1_grt.sdc
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -21,8 +20,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Route layers and capacity, as in the global route
+# Route layers and capacity, as in the global route. The early launch
+# below is an edit of the global route's netlist.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Snapshot of cells
@@ -133,14 +134,15 @@ utl::info FLW 1106 [format "Last reset stage hung from %s: %.1f ps at SS, %.1f p
     [$net getName] [arrival_ps $reset_reg CLK slow] [arrival_ps $reset_reg CLK fast]]
 
 # ----------------------------------------------------------------------
-# Extracted parasitics
+# Parasitics of the global route
 # ----------------------------------------------------------------------
 
-# Nets that the ECO changes keep placement estimates, and every other
-# net the parasitics extracted by extract_spef.tcl, at both corners
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
-}
+# The tap was chosen on placement estimates with clock wires on M5, as
+# in the tree's repair; from here every net, the new clock net too, has
+# the global route's parasitics
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_launch.rpt
+estimate_parasitics -global_routing
 utl::info FLW 1107 [format "Before the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 report_tns
@@ -177,8 +179,11 @@ utl::info FLW 1110 "[eco_changed_cells $block $cells_before] cells new, resized 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-utl::info FLW 1112 [format "After the repair, placement estimates for new nets: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+estimate_parasitics -global_routing
+utl::info FLW 1112 [format "After the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,11 +1,13 @@
 # ======================================================================
-# eco_shift.tcl    Hold repair of the routed top in shift mode
+# eco_shift.tcl    Hold repair of the globally routed top in shift mode
 # ======================================================================
 
-# First session of the top's ECO. It reads the routed top as route-%
-# saved it (5_4_eco_in.odb) with the parasitics that extract_spef.tcl
-# wrote from it, under the shift-mode constraints (link_cluster.shift.sdc),
-# and writes 5_4_eco_shift.odb, which eco.tcl reads.
+# First session of the top's ECO. It reads the top as the global route
+# saved it (5_1_eco_in.odb), on the global route's parasitics, under the
+# shift-mode constraints (link_cluster.shift.sdc), and writes
+# 5_1_eco_shift.odb, which eco.tcl reads. link_cluster_eco_1 ran the
+# same repair on the detailed route and then had to route the whole top
+# again; here it comes ahead of the only detailed route.
 #
 # The flow's constraints (link_cluster.flow.sdc) waive hold from
 # link_rst_n, ring_rst_n and scan_in, which are asynchronous or idle in
@@ -15,20 +17,20 @@
 # crossings are paths within one clock. Sign-off read hold misses of
 # -227.9 ps at SS, -150.5 ps at TT and -138.5 ps at FF there on
 # link_cluster_route_4 (link_cluster_signoff_3), at FF on the bridge's
-# request and address crossings too. Hold is repaired here
-# with the shift constraints loaded, on extracted parasitics, so only
-# paths that miss hold in shift mode get delay. On link_cluster_route_4
-# the worst miss read 14 ps better here than at sign-off, whose timing
-# runs load one corner at a time and choose their reference register for
-# that corner alone, so the shift-mode margin (ECO_SHIFT_HOLD_MARGIN) is
-# wider than the functional one. Functional mode times these inputs only
-# by set_max_delay (the resets, 941 ps, and scan_in, 3000 ps).
+# request and address crossings too. Hold is repaired here with the
+# shift constraints loaded, so only paths that miss hold in shift mode
+# get delay. On link_cluster_route_4 the worst miss read 14 ps better in
+# such a session than at sign-off, whose timing runs load one corner at
+# a time and choose their reference register for that corner alone, so
+# the shift-mode margin (ECO_SHIFT_HOLD_MARGIN) is wider than the
+# functional one. Functional mode times these inputs only by
+# set_max_delay (the resets, 941 ps, and scan_in, 3000 ps).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ROOT)/flow/link_cluster/eco_place.tcl
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_in.odb
+read_db $::env(RESULTS_DIR)/5_1_eco_in.odb
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -40,21 +42,61 @@ set block [ord::get_db_block]
 
 # The constraints come first and choose their reference register, the
 # one nearest the mean clock arrival over both corners, before the
-# extracted parasitics are read. On link_cluster_route_4 the worst miss
-# then read 14 ps better than at sign-off, and 26 ps better with the
-# parasitics read first. New nets get placement estimates, clock wires
-# as M5.
+# parasitics are estimated. On link_cluster_route_4 the worst miss then
+# read 14 ps better than at sign-off, and 26 ps better with the
+# parasitics read first.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 foreach {key pin} [array get ::clock_arrival::chosen] {
     utl::info FLW 1123 "Reference of the shift constraints for [lindex [split $key ,] 0]: [sta::get_full_name $pin]"
 }
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
+
+# Registers behind clock gates. The shift constraints hold test_mode at
+# 1, and test_mode drives the test enable (SE) of every clock gate. In
+# OpenSTA a clock gate whose test enable is held at 1 passes no rising
+# edge, so the gated registers go untimed here while sign-off times
+# them: link_cluster_eco_1's repair left scan_in[10], [9] and [8] into
+# the SI pins of gated south flops 67.4 ps short at sign-off
+# (link_cluster_signoff_4). In this session test_mode's case analysis is
+# moved from the port to the loads of its net tree that are not a clock
+# gate's SE pin (the reset synchronizers' bypass selects), through
+# buffers and inverters, so the gates pass the clock and the registers
+# behind them are timed. Paths from test_mode itself, which shift mode
+# holds constant, leave the repair's view.
+proc ::case_on_test_loads {net value depth} {
+    set cased 0
+    if {$depth > 32} { utl::error FLW 1126 "test_mode's net tree is deeper than 32 stages at [$net getName]" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match ICG* $master] && $pin eq "SE"} continue
+        if {[regexp {^(BUF|HB)} $master]} {
+            incr cased [::case_on_test_loads [[$inst findITerm Y] getNet] $value [expr {$depth + 1}]]
+        } elseif {[string match INV* $master]} {
+            incr cased [::case_on_test_loads [[$inst findITerm Y] getNet] [expr {1 - $value}] [expr {$depth + 1}]]
+        } else {
+            set name [string map {\\ {}} [$inst getName]]/$pin
+            set_case_analysis $value [get_pins $name]
+            incr cased
+        }
+    }
+    return $cased
 }
+set test_port [get_ports test_mode]
+set test_net  [[ord::get_db_block] findNet test_mode]
+if {$test_net eq "NULL"} { utl::error FLW 1127 "No net test_mode" }
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+}
+unset_case_analysis $test_port
+set cased [::case_on_test_loads $test_net 1 0]
+if {$cased == 0 || $gates == 0} { utl::error FLW 1128 "test_mode: $cased loads held, $gates clock gates" }
+set_false_path -from $test_port
+utl::info FLW 1129 "test_mode held at 1 on $cased loads and left free at $gates clock gates"
 
 # The line pins' nets stay as the flow left them (set_dont_touch below),
 # so no repair can reach paths from line inputs or to line outputs. At FF
@@ -68,8 +110,10 @@ set_false_path -hold -from $line_inputs
 set_false_path -hold -to $line_outputs
 utl::info FLW 1125 "Hold repair leaves out paths from [llength $line_inputs] line inputs and to [llength $line_outputs] line outputs"
 
-# Route layers and capacity, as in the global route
+# Route layers and capacity, as in the global route, and the global
+# route's parasitics; new nets get theirs from the incremental route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+estimate_parasitics -global_routing
 
 set cells_before [eco_cell_state $block]
 
@@ -106,6 +150,7 @@ utl::info FLW 1122 "[eco_changed_cells $block $cells_before] cells new, resized 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_shift.rpt
 
-shift_hold_report "After the repair, placement estimates for new nets"
+estimate_parasitics -global_routing
+shift_hold_report "After the repair"
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_eco_shift.odb

@@ -142,9 +142,18 @@ set centre {}
 foreach name {scan_in scan_out} {
     lappend centre {*}[lrange [port_bits $name] 0 3]
 }
+# The two clock pins keep two empty slots on either side. Their nets
+# carry the tree's non-default rule (double spacing), and on neighbouring
+# M5 tracks, 48 nm apart, link_clk, ring_clk and test_mode left the only
+# 2 violations of link_cluster_eco_1's detailed route.
+set gap -
 foreach name {ring_in_valid ring_in_frame ring_rst_n link_rst_n link_clk
               ring_clk test_mode scan_en ring_out_valid ring_out_frame} {
-    lappend centre {*}[port_bits $name]
+    if {$name in {link_clk ring_clk}} {
+        lappend centre $gap $gap {*}[port_bits $name] $gap $gap
+    } else {
+        lappend centre {*}[port_bits $name]
+    }
 }
 lappend centre {*}[lrange [port_bits scan_in] 8 11] {*}[lrange [port_bits scan_out] 8 11]
 lappend centre {*}[lrange [port_bits scan_out] 4 7] {*}[lrange [port_bits scan_in] 4 7]
@@ -154,7 +163,8 @@ foreach number {0 1 2 3} { lappend names {*}[switch_group $number] }
 lappend names {*}$centre
 foreach number {4 5 6 7} { lappend names {*}[switch_group $number] }
 
-set placed_count [llength $names]
+set slot_count   [llength $names]
+set placed_count [llength [lsearch -all -inline -not -exact $names $gap]]
 set south_count  [expr {-$line_count}]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} { incr south_count }
@@ -162,18 +172,18 @@ foreach bterm [$block getBTerms] {
 if {$placed_count != $south_count} {
     utl::error FLW 1021 "South edge: $placed_count pins grouped, $south_count expected"
 }
-if {$placed_count > [llength $tracks]} {
-    utl::error FLW 1022 "South edge: $placed_count pins, [llength $tracks] free tracks"
+if {$slot_count > [llength $tracks]} {
+    utl::error FLW 1022 "South edge: $placed_count pins and [expr {$slot_count - $placed_count}] empty slots, [llength $tracks] free tracks"
 }
 
-# Pins spread evenly over the free tracks
-set step [expr {double([llength $tracks]) / $placed_count}]
+# Pins and empty slots spread evenly over the free tracks
+set step [expr {double([llength $tracks]) / $slot_count}]
 set index 0
 foreach name $names {
     lassign [lindex $tracks [expr {int(($index + 0.5) * $step)}]] x layer
-    place_at $name $layer $x 0 south
+    if {$name ne $gap} { place_at $name $layer $x 0 south }
     incr index
 }
-utl::info FLW 1023 [format "South edge: %d pins on %d free M5/M7 tracks (%.0f%%), spine %.3f to %.3f um" \
-    $placed_count [llength $tracks] [expr {100.0 / $step}] \
+utl::info FLW 1023 [format "South edge: %d pins and %d empty slots on %d free M5/M7 tracks (%.0f%%), spine %.3f to %.3f um" \
+    $placed_count [expr {$slot_count - $placed_count}] [llength $tracks] [expr {100.0 / $step}] \
     [ord::dbu_to_microns $spine_west] [ord::dbu_to_microns $spine_east]]

@@ -1,22 +1,25 @@
 # ======================================================================
-# eco_straps.tcl    Pull the spine's M6 straps back from the partitions
+# spine_straps.tcl    Pull the spine's M6 straps back from the partitions
 # ======================================================================
 
-# Sourced by eco.tcl on the routed top. The core grid's M6 straps cross
-# the spine between the two partition columns. pdngen ends them 2.5 to
-# 2.7 um clear of the left column but 0.103 um short of the right one
-# (the mirrored partitions u_port4 to u_port7), and every one of the 170
-# violations that the detailed route left on link_cluster_route_4 lies
-# in that 0.1 um, where the top's wires enter the right column's pins
-# beside the straps' ends. Each strap end that stops within ECO_STRAP_NEAR
-# of a partition is cut back to ECO_STRAP_CLEAR from it, and the supply
-# vias that the cut leaves beyond the new end (V5 to the M5 straps, V6 to
-# the M7 straps) are taken out. Each strap keeps its other vias, and
-# every M5 and M7 strap it leaves still meets the other 48 M6 straps.
+# Sourced by post_pdn.tcl in the floorplan, after pdngen. The core grid's
+# M6 straps cross the spine between the two partition columns. pdngen
+# ends them 2.5 to 2.7 um clear of the left column but 0.103 um short of
+# the right one (the mirrored partitions u_port4 to u_port7), and every
+# one of the 170 violations that the detailed route left on
+# link_cluster_route_4 lies in that 0.1 um, where the top's wires enter
+# the right column's pins beside the straps' ends. Each strap end that
+# stops within STRAP_NEAR of a partition is cut back to STRAP_CLEAR from
+# it, and the supply vias that the cut leaves beyond the new end (V5 to
+# the M5 straps, V6 to the M7 straps) are taken out. Each strap keeps its
+# other vias, and every M5 and M7 strap it leaves still meets the other
+# 48 M6 straps.
 #
-# The floorplan's pdn.tcl still lays the short ends; a halo of 2.7 um on
-# the partitions' macro grid gave ends 4.3 and 4.5 um clear in a probe
-# of the grid step alone.
+# link_cluster_eco_1 made the same cut on the routed database (2.7 um,
+# 49 strap ends) and its full detailed route then left 2 violations,
+# neither at a partition. A halo of 2.7 um on the partitions' macro grid
+# would end the straps 4.3 and 4.5 um clear (a probe of the grid step
+# alone) and was not taken, since the cut is the one that was routed.
 
 proc trim_spine_straps {block clear near} {
     set tech [[$block getDb] getTech]
