@@ -939,8 +939,8 @@ constraints (section 11.3).
 
 The last register of the shared reset pipeline, which drives ``port_rst_n`` of
 every partition, is meant to be the one register of the top clocked apart from
-the rest. The top's ECO stage on the routed layout (``TOP_ECO=1`` in the
-release) hangs it, through a buffer of its own, from
+the rest. The top's ECO stage on the global route (``TOP_ECO=1`` in the
+release), ahead of the detailed route, hangs it, through a buffer of its own, from
 the net of its own clock path that brings it closest to 180 ps ahead of its
 leaf, and then repairs the hold of its outputs, which reach the stations
 within a few tens of microns. It drives no top-level port, so the rule for
@@ -1132,7 +1132,12 @@ constraints waive hold on all of these, because in ``func`` the resets are
 asynchronous, ``scan_in`` is idle and the crossings are synchronized. The
 top's ECO stage therefore repairs hold once more with the shift constraints
 loaded, before its functional repair, and leaves the line pins out of that
-repair, since their nets carry no top cell.
+repair, since their nets carry no top cell. In that repair ``test_mode`` is
+held at 1 on its loads other than the clock gates' test enables, which stay
+free: a clock gate whose test enable is held at 1 passes no rising edge in
+the flow's timer, which left the registers behind the gates untimed there
+while sign-off times them (``scan_in`` into gated south flops missed hold by
+67.4 ps in link_cluster_signoff_4).
 
 11.4 Budgets
 ------------
@@ -1166,6 +1171,14 @@ which is far tighter than the shift budget.
 
 These are the first budgets. They are rebalanced once from flat timing across
 both levels.
+
+The line inputs run from the top's ports to the partition's pins with no top
+cell between, so their hold at the top is the partition's alone. At the top
+they are timed against the top's mean clock arrival, which at FF came 29 ps
+ahead of the partition's registers (link_cluster_eco_1), and sign-off read
+-10.2 ps there (flat timing -42.3 ps on link_cluster_route_4). The
+partition's implementation constraints therefore repair the line inputs'
+hold against a minimum delay of -45 ps; its sign-off keeps the budget of 0.
 
 
 12 Derived sizes and margins

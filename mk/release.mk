@@ -86,15 +86,21 @@ TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
 # the global route, where ideas are judged
-.PHONY: rebuild-link_cluster-place rebuild-link_cluster-grt
+.PHONY: rebuild-link_cluster-floorplan rebuild-link_cluster-place rebuild-link_cluster-grt
 
-rebuild-link_cluster-place:
+rebuild-link_cluster-floorplan:
 	$(STAGE) top-synth $(TOP_WORK_DIR)/synth.v $(PORT_RTL) $(TOP_CONFIG) $(PORT_WORK)/views/link_port.lef \
 	    flow/link_cluster/synth.tcl \
 	    -- bash -c "$(RELEASE_MAKE) flow-link_cluster FLOW_TARGET=clean_synth && $(RELEASE_MAKE) synth-link_cluster"
 	$(STAGE) top-floorplan $(TOP_WORK_DIR)/floorplan.odb $(TOP_WORK_DIR)/synth.v $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS) \
 	    -- $(RELEASE_MAKE) floorplan-link_cluster FLOORPLAN_TARGET=do-floorplan
+
+# Synthesis and floorplan read only the partition's LEF, which its views
+# from the global route on share with the final ones; placement times
+# the partition by its Liberty view
+rebuild-link_cluster-place: rebuild-link_cluster-floorplan
 	$(STAGE) top-place $(TOP_WORK_DIR)/placed.odb $(TOP_WORK_DIR)/floorplan.odb $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) \
+	    $(PORT_WORK)/views/link_port_slow.lib \
 	    -- $(RELEASE_MAKE) place-link_cluster PLACE_TARGET=do-place
 
 rebuild-link_cluster-grt: rebuild-link_cluster-place
