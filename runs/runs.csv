@@ -49,3 +49,5 @@ link_cluster_route_4,link_cluster,detailed route and final (no ECO),-70.5,-172.2
 link_cluster_signoff_3,link_cluster,sign-off by groups on route_4 (no DRC),-70.5,,-227.9,,,,link_cluster_route_4.rst
 link_cluster_eco_1,link_cluster,ECO on route_4 (shift and func repair, strap cut, full route) and final,1.1,0.0,-10.3,0,2,7835.4,link_cluster_eco_1.rst
 link_cluster_signoff_4,link_cluster,sign-off by groups on eco_1 (DRC unfinished at landing),1.0,,-67.4,,,,link_cluster_eco_1.rst
+link_port_route_3,link_port,rebuild to GDS with line-input hold margin (flow only),-0.4,-0.4,6.0,0,0,7500.0,link_port_route_3.rst
+link_port_signoff_4,link_port,sign-off (SIGNOFF FAIL: 1 open net; setup -0.7 ps),-0.7,,,,0,,link_port_route_3.rst

@@ -37,6 +37,19 @@ pass; DRC was still running when this state landed. The timing part
 read SIGNOFF FAIL only for its slack misses, which stand under a pending
 row, and for the pending rows of setup and routing, which its run found
 stale and which are removed.
+**State of commit after a6d2804 (this session's landing):** the machine's
+build folder was lost, and the flow changed. The top's ECO now runs on
+the global route, ahead of the only detailed route (no second full
+route), its shift session times the registers behind clock gates, the
+floorplan cuts the spine's strap ends back, the clock pins get empty
+slots beside them, and the partition's implementation constraints repair
+line-input hold 45 ps early. The partition was rebuilt with that flow
+(link_port_route_3): its sign-off run link_port_signoff_4 reads
+**SIGNOFF FAIL** for one open net (`ring_down_in_frame[4]`, lost in the
+partition's ECO stage) and setup -0.7 ps at SS, both in
+`signoff/pending`. The top has not yet been rebuilt with the new flow:
+its figures below are those of link_cluster_eco_1 (commit 7b2ec1a), a
+layout the current flow no longer makes.
 The RTL is frozen (specification section 14.1) at commit a1d04bb. The
 layout pictures are of link_port_signoff_3's and link_cluster_eco_1's
 layouts. Each figure below names its run and the commit whose flow made
@@ -140,6 +153,13 @@ Closed in this state:
   a bad input.
 
 Open (`signoff/pending` lists the sign-off items):
+
+- the partition as the current flow rebuilds it (link_port_route_3,
+  link_port_signoff_4): one open net, `ring_down_in_frame[4]`, whose
+  wire the ECO stage drops, and setup -0.7 ps at SS on `line_tx_ready`;
+- the top with the current flow (ECO on the global route, strap ends cut
+  in the floorplan, spaced clock pins): not yet run past placement; its
+  detailed route is about 2.5 hours on 8 threads;
 
 - the top's hold on link_cluster_eco_1 (link_cluster_signoff_4): -10.2 ps
   at FF in func on 161 line inputs, whose nets have no top cell, since at
