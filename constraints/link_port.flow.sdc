@@ -77,6 +77,13 @@ set_input_delay  {*}$link_reference -min -45 $line_inputs
 set_output_delay {*}$link_reference -max 470 $line_outputs
 set_output_delay {*}$link_reference -min 0   $line_outputs
 
+# line_tx_ready enables every register of the transmit output, and the
+# hold repair under the margin above delays its whole fan-out tree:
+# link_port_signoff_4 read -0.7 ps of setup at SS from it into the
+# transmit data registers. The flow times it 10 ps late, a margin of
+# the flow only.
+set_input_delay  {*}$link_reference -max 480 [get_ports line_tx_ready]
+
 # Register ring, neighbour partition or spine
 set_input_delay  {*}$link_reference -max 390 $ring_inputs
 set_input_delay  {*}$link_reference -min 0   $ring_inputs

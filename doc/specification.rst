@@ -1179,6 +1179,11 @@ ahead of the partition's registers (link_cluster_eco_1), and sign-off read
 -10.2 ps there (flat timing -42.3 ps on link_cluster_route_4). The
 partition's implementation constraints therefore repair the line inputs'
 hold against a minimum delay of -45 ps; its sign-off keeps the budget of 0.
+``line_tx_ready`` enables every register of the transmit output, and that
+hold repair delays its whole fan-out tree: link_port_signoff_4 read -0.7 ps
+of setup from it at SS. The implementation constraints therefore time it
+against a maximum delay of 480 ps, 10 ps over its budget; sign-off keeps
+470 ps.
 
 
 12 Derived sizes and margins

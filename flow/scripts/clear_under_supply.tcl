@@ -169,10 +169,14 @@ proc nets_under_supply {block shapes} {
     return $found
 }
 
+# The cleared nets' names are kept in ::cleared_nets, since the
+# incremental global route does not see a destroyed wire: the ECO marks
+# each of them changed once that route has started (net_wires.tcl)
 proc clear_under_supply {block shapes} {
     set nets [nets_under_supply $block $shapes]
     foreach net $nets {
         odb::dbWire_destroy [$net getWire]
+        lappend ::cleared_nets [$net getName]
     }
     utl::info FLW 974 "[llength $nets] signal nets under [llength $shapes] new supply shapes cleared for routing"
 }

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] net_wires.tcl]
 load_design 5_4_eco_in.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -29,6 +30,7 @@ utl::info FLW 970 [format "Before the ECO: setup %.1f ps at SS, hold %.1f ps at 
 # Supply vias
 # ----------------------------------------------------------------------
 
+set ::cleared_nets {}
 if {[info exists ::env(ECO_MACRO_STRAPS)] && $::env(ECO_MACRO_STRAPS)} {
     source [file join [file dirname [info script]] macro_straps.tcl]
 }
@@ -66,6 +68,13 @@ set nets_before  [net_state $block]
 
 remove_fillers
 global_route -start_incremental
+
+# The nets whose wires the new supply shapes cleared are routed again
+# too: the incremental route sees only connections and cells that change
+foreach name [lsort -unique $::cleared_nets] {
+    mark_net_changed [$block findNet $name]
+}
+utl::info FLW 978 "[llength [lsort -unique $::cleared_nets]] nets cleared under supply shapes marked for the incremental route"
 
 # Extraction found a few long nets over the slew limit that the global
 # route's estimate had passed
@@ -110,6 +119,7 @@ dict for {name pins} $nets_after {
     if {!$touched} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    mark_net_changed $net
     incr rerouted
 }
 utl::info FLW 971 "[dict size $changed_cells] cells new or resized, $rerouted nets to route again"
@@ -121,6 +131,21 @@ global_route -end_incremental
 # ----------------------------------------------------------------------
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A net that the incremental route still missed gets one more round,
+# and the stage fails if any is left without a wire
+set open [nets_without_wire $block]
+if {[llength $open] > 0} {
+    utl::warn FLW 979 "[llength $open] signal nets without a wire after the ECO's detailed route; routing them again"
+    global_route -start_incremental
+    foreach net $open { mark_net_changed $net }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_2.rpt -droute_end_iter 64 -verbose 1
+}
+if {[llength [nets_without_wire $block]] > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_open.odb
+}
+require_net_wires $block "ECO"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
