@@ -4,7 +4,7 @@
 
 CHECK_DIR := build/checks
 
-.PHONY: check-xprop check-latency check-vt check-top-drop
+.PHONY: check-xprop check-latency check-vt check-top-drop check-wires
 
 # ----------------------------------------------------------------------
 # Unknown outputs after reset
@@ -95,4 +95,27 @@ check-top-drop:
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECK_DIR)/drop/top_drop.log || \
 	        [ $$(grep -c '^PASS  top-drop' $(CHECK_DIR)/drop/top_drop.log) -ne 2 ]; then \
 	    echo "FAIL  top-drop  exit $$status, log $(CHECK_DIR)/drop/top_drop.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
+# Signal nets without a wire
+# ----------------------------------------------------------------------
+
+# The partition's ECO stage makes the same check before it writes its
+# database. WIRES_DAMAGE=1 destroys one net's wire in memory to show the
+# check failing:
+#   make check-wires WIRES_DAMAGE=1
+WIRES_ODB    ?= build/link_port/final.odb
+WIRES_DAMAGE ?= 0
+
+check-wires:
+	@mkdir -p $(CHECK_DIR)/wires
+	@WIRES_ODB=$(WIRES_ODB) WIRES_DAMAGE=$(WIRES_DAMAGE) timeout 900 \
+	    openroad -exit -no_init -no_splash scripts/check_wires.tcl > $(CHECK_DIR)/wires/check_wires.log 2>&1; \
+	status=$$?; \
+	grep -E '^(database|damage|nets|PASS|FAIL)|FLW-0980' $(CHECK_DIR)/wires/check_wires.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS  check-wires' $(CHECK_DIR)/wires/check_wires.log; then \
+	    grep -q '^FAIL  check-wires' $(CHECK_DIR)/wires/check_wires.log || \
+	        echo "FAIL  check-wires  openroad exited with $$status, log $(CHECK_DIR)/wires/check_wires.log"; \
+	    exit 1; \
 	fi

@@ -150,4 +150,6 @@ signoff-link_port signoff-link_cluster: signoff-%:
 # Flat timing reads both sign-off runs' layouts and parasitics
 own-checks: check-xprop check-latency check-vt check-floorplan \
             check-scan-link_port check-scan-link_cluster bus-plan check-top-drop
+	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(PORT_WORK)/final.odb
+	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(TOP_WORK_DIR)/final.odb
 	$(MAKE) --no-print-directory flat-timing
