@@ -113,7 +113,7 @@ check-wires:
 	@WIRES_ODB=$(WIRES_ODB) WIRES_DAMAGE=$(WIRES_DAMAGE) timeout 900 \
 	    openroad -exit -no_init -no_splash scripts/check_wires.tcl > $(CHECK_DIR)/wires/check_wires.log 2>&1; \
 	status=$$?; \
-	grep -E '^(database|damage|nets|PASS|FAIL)|FLW-0980' $(CHECK_DIR)/wires/check_wires.log; \
+	grep -E '^(database|damage|nets|PASS|FAIL)|FLW-0994' $(CHECK_DIR)/wires/check_wires.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS  check-wires' $(CHECK_DIR)/wires/check_wires.log; then \
 	    grep -q '^FAIL  check-wires' $(CHECK_DIR)/wires/check_wires.log || \
 	        echo "FAIL  check-wires  openroad exited with $$status, log $(CHECK_DIR)/wires/check_wires.log"; \

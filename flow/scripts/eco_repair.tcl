@@ -69,12 +69,12 @@ set nets_before  [net_state $block]
 remove_fillers
 global_route -start_incremental
 
-# The nets whose wires the new supply shapes cleared are routed again
-# too: the incremental route sees only connections and cells that change
-foreach name [lsort -unique $::cleared_nets] {
-    mark_net_changed [$block findNet $name]
-}
-utl::info FLW 978 "[llength [lsort -unique $::cleared_nets]] nets cleared under supply shapes marked for the incremental route"
+# The nets whose wires the new supply shapes cleared keep their guides,
+# and the detailed route routes them again from those. Marking them for
+# the incremental route by taking a pin off and back stopped the repair
+# below with EST-0104 (inconsistent parasitics state), so the check
+# after the detailed route catches any that stays without a wire.
+utl::info FLW 992 "[llength [lsort -unique $::cleared_nets]] nets cleared under supply shapes, to be routed from their guides"
 
 # Extraction found a few long nets over the slew limit that the global
 # route's estimate had passed
@@ -119,7 +119,6 @@ dict for {name pins} $nets_after {
     if {!$touched} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    mark_net_changed $net
     incr rerouted
 }
 utl::info FLW 971 "[dict size $changed_cells] cells new or resized, $rerouted nets to route again"
@@ -136,11 +135,15 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
 # and the stage fails if any is left without a wire
 set open [nets_without_wire $block]
 if {[llength $open] > 0} {
-    utl::warn FLW 979 "[llength $open] signal nets without a wire after the ECO's detailed route; routing them again"
+    utl::warn FLW 993 "[llength $open] signal nets without a wire after the ECO's detailed route; routing them again"
+    foreach net $open { describe_open_net $net }
     global_route -start_incremental
     foreach net $open { mark_net_changed $net }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_2.rpt -droute_end_iter 64 -verbose 1
+    # Taking pins off and back leaves the extracted parasitics in an
+    # inconsistent state, so the report below reads placement estimates
+    estimate_parasitics -placement
 }
 if {[llength [nets_without_wire $block]] > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_open.odb

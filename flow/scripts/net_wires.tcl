@@ -53,7 +53,7 @@ proc describe_open_net {net} {
         lappend pins [format "port %s (%.2f, %.2f)" [$bterm getName] \
             [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
     }
-    utl::warn FLW 980 "[$net getName]: no wire, [llength [$net getGuides]] guides, pins [join $pins {, }]"
+    utl::warn FLW 994 "[$net getName]: no wire, [llength [$net getGuides]] guides, pins [join $pins {, }]"
 }
 
 # Fails the stage on any signal net without a wire
@@ -63,7 +63,7 @@ proc require_net_wires {block stage} {
         foreach net [lrange $open 0 19] { describe_open_net $net }
         set names {}
         foreach net [lrange $open 0 19] { lappend names [$net getName] }
-        utl::error FLW 976 "$stage: [llength $open] signal nets have no wire: $names"
+        utl::error FLW 990 "$stage: [llength $open] signal nets have no wire: $names"
     }
-    utl::info FLW 977 "$stage: every signal net with two or more pins has a wire"
+    utl::info FLW 991 "$stage: every signal net with two or more pins has a wire"
 }
