@@ -51,3 +51,4 @@ link_cluster_eco_1,link_cluster,ECO on route_4 (shift and func repair, strap cut
 link_cluster_signoff_4,link_cluster,sign-off by groups on eco_1 (DRC unfinished at landing),1.0,,-67.4,,,,link_cluster_eco_1.rst
 link_port_route_3,link_port,rebuild to GDS with line-input hold margin (flow only),-0.4,-0.4,6.0,0,0,7500.0,link_port_route_3.rst
 link_port_signoff_4,link_port,sign-off (SIGNOFF FAIL: 1 open net; setup -0.7 ps),-0.7,,,,0,,link_port_route_3.rst
+link_cluster_grt_9,link_cluster,global route (placed partition views; current flow); ECO shift session stopped (RSZ-0060),-38.4,-225.0,-56.5,903,,7558.7,link_cluster_grt_9.rst
