@@ -52,3 +52,5 @@ link_cluster_signoff_4,link_cluster,sign-off by groups on eco_1 (DRC unfinished 
 link_port_route_3,link_port,rebuild to GDS with line-input hold margin (flow only),-0.4,-0.4,6.0,0,0,7500.0,link_port_route_3.rst
 link_port_signoff_4,link_port,sign-off (SIGNOFF FAIL: 1 open net; setup -0.7 ps),-0.7,,,,0,,link_port_route_3.rst
 link_cluster_grt_9,link_cluster,global route (placed partition views; current flow); ECO shift session stopped (RSZ-0060),-38.4,-225.0,-56.5,903,,7558.7,link_cluster_grt_9.rst
+link_port_route_4,link_port,rebuild to GDS (ECO route: 320 router violations),2.9,0.0,7.3,0,320,7472.0,link_port_route_4.rst
+link_port_signoff_5,link_port,sign-off (SIGNOFF PASS; DRC on 65 of 322 windows),2.9,,7.3,,0,,link_port_route_4.rst
