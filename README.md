@@ -15,45 +15,26 @@ of the register ring.
 ![link_cluster routed, link_cluster_eco_1](runs/link_cluster_route.png)
 
 The design is **not signed off**: the partition is, the top is not.
-`link_port` was rebuilt from the RTL with `make rebuild-link_port`, with
-supply straps over its register files added on the routed database, and
-its full sign-off run gives **SIGNOFF PASS** (run link_port_signoff_3,
-commit 83056ec): 27 checks pass, static drop 0.63% against 1%, setup
-+5.4 ps and hold +4.3 ps. The top's layout of record is link_cluster_eco_1:
-the top's ECO stage (commit 7b2ec1a) on the detailed route of
-link_cluster_route_4 (flow commit 8f8080e). It repaired hold under the
-shift constraints, launched the last reset stage early and repaired slew,
-setup and hold under the flow's, pulled the spine's M6 straps back from
-the mirrored partitions, and routed the top again in full: 2 router
-violations are left, both between neighbouring clock and test pins at the
-south edge, against 170 on link_cluster_route_4. Sign-off ran on its final
-layout by groups (link_cluster_signoff_4, in the record of
-link_cluster_eco_1): setup passes in every mode and corner; hold misses by
-10.2 ps at FF on 161 line inputs and by up to 67.4 ps in shift on three
-`scan_in` paths, with every miss in `signoff/pending`.
-Routing, LVS (0 shorts, 0 of 58,958 nets open), clocks, sdc,
-constrained, exceptions, power, grid, macros and the structural checks
-pass; DRC was still running when this state landed. The timing part
-read SIGNOFF FAIL only for its slack misses, which stand under a pending
-row, and for the pending rows of setup and routing, which its run found
-stale and which are removed.
-**State of commit after a6d2804 (this session's landing):** the machine's
-build folder was lost, and the flow changed. The top's ECO now runs on
-the global route, ahead of the only detailed route (no second full
-route), its shift session times the registers behind clock gates, the
-floorplan cuts the spine's strap ends back, the clock pins get empty
-slots beside them, and the partition's implementation constraints repair
-line-input hold 45 ps early. The partition was rebuilt with that flow
-(link_port_route_3): its sign-off run link_port_signoff_4 reads
-**SIGNOFF FAIL** for one open net (`ring_down_in_frame[4]`, lost in the
-partition's ECO stage) and setup -0.7 ps at SS, both in
-`signoff/pending`. The top has not yet been rebuilt with the new flow:
-its figures below are those of link_cluster_eco_1 (commit 7b2ec1a), a
-layout the current flow no longer makes.
+`link_port` was rebuilt from the RTL with `make rebuild-link_port`
+(link_port_route_4, flow commit b4a3002 with the ECO's DRT-1231 retry
+committed after it), and its full sign-off run gives **SIGNOFF PASS**
+(link_port_signoff_5): 28 checks pass, setup +2.9 ps and hold +7.3 ps
+in every mode and corner, static drop 0.585% against 1%, LVS and routing
+clean. Its ECO stage's detailed route ended with 320 violations of the
+router's own rules, in the memory channels where the stage adds supply
+straps; sign-off's DRC, which checks 65 of the die's 322 windows, found
+none, and those 320 stay listed below until the ECO routes clean.
+The top has no layout of the current flow: its trial on views of the
+placed partition (link_cluster_grt_9) reached the global route with 903
+overflow on two scan nets, and the ECO's shift session, which now times
+the registers behind the clock gates, stopped after 6,111 hold buffers.
+The top's figures below are those of link_cluster_eco_1 (commit
+7b2ec1a), a layout that the current flow no longer makes, on the
+partition of link_port_signoff_3.
 The RTL is frozen (specification section 14.1) at commit a1d04bb. The
 layout pictures are of link_port_signoff_3's and link_cluster_eco_1's
-layouts. Each figure below names its run and the commit whose flow made
-it.
+layouts; `runs/link_port_route_4.png` is of link_port_route_4's.
+Each figure below names its run and the commit whose flow made it.
 
 ## Targets and results
 
@@ -68,12 +49,12 @@ results.
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 + 1 + 3 = 7 on all eight | link_port_signoff_2, 50a2bf6 |
 | Recovery from one corrupted flit | within two round trips (512 cycles) | 443 cycles | link_port_signoff_2, 50a2bf6 |
 | Coverage of lines and branches | at least 90% | 98.6% and 97.9% (top bench over all RTL) | `make function`, 5deef25 |
-| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +5.4 ps, hold +4.3 ps | link_port_signoff_3, 83056ec |
-| `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | 41.5 ps SS, 35.9 ps FF | link_port_route_2, 50a2bf6 |
-| `link_port` static drop | 1.0% | 0.63% VDD, 0.64% VSS | link_port_signoff_3, 83056ec |
-| `link_port` DRC, LVS, routing | clean | clean (router: 0 violations) | link_port_signoff_3, 83056ec |
-| `link_port` power, workload at TT | (no limit) | 131.3 mW | link_port_signoff_3, 83056ec |
-| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | link_port_signoff_3, 83056ec |
+| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +2.9 ps, hold +7.3 ps | link_port_signoff_5 on link_port_route_4, b4a3002 |
+| `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | within 32.3 ps SS, 18.8 ps FF (own clock report) | link_port_route_4, b4a3002 |
+| `link_port` static drop | 1.0% | 0.585% | link_port_signoff_5, b4a3002 |
+| `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router left 320 violations of its own rules | link_port_signoff_5, b4a3002 |
+| `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, b4a3002 |
+| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, b4a3002 |
 | `link_cluster` setup and hold, extracted, sign-off | not negative | setup met in both modes at every corner (worst +1.0 ps, func SS); hold -10.2 ps FF in func (161 line inputs), -67.4 ps SS in shift (3 `scan_in` paths into gated south flops; -227.9 ps on link_cluster_route_4) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
 | `link_cluster` mean insertion delay | about 300 ps | 784.8 ps SS, 455.3 ps FF on the extracted final layout (partition pins at 408 to 453 ps SS) | link_cluster_eco_1, 7b2ec1a |
 | Skew across a partition boundary | 30 ps | up to 70.9 ps on the extracted final layout of link_cluster_route_4 (56.3 ps after the tree); the own report reads 236.8 ps on link_cluster_eco_1, since it counts the reset stage that the ECO launches 180 ps early | link_cluster_route_4, link_cluster_cts_8, 8f8080e; link_cluster_eco_1, 7b2ec1a |
@@ -109,8 +90,11 @@ Closed in this state:
   clock tree with every port register inside the 5% window, global route
   without overflow, detailed route without violation, an ECO stage on the
   routed database (supply straps over the register files, timing repair,
-  Vt swap for slew), and **SIGNOFF PASS** in its full sign-off run
-  (link_port_signoff_3): static drop 0.63% against 1%, LVS and DRC clean;
+  Vt swap for slew, a check that fails on any net left without a wire),
+  and **SIGNOFF PASS** in its full sign-off run (link_port_signoff_5 on
+  link_port_route_4): setup +2.9 ps, hold +7.3 ps, static drop 0.585%
+  against 1%, LVS clean, DRC clean on the windows it checks (the ECO's
+  router left 320 violations of its own rules, listed under Open);
 - the top rebuilt on the partition's final views (link_cluster_grt_8,
   then link_cluster_route_4): hold cells stand in the fences of the banks
   they feed, and the global route has no overflow; bank balance,
@@ -148,18 +132,31 @@ Closed in this state:
   order holds;
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
-  simulation, bus plan (`doc/bus_plan.rst`), flat timing and the top
-  grid's static drop (`make check-top-drop`), each shown failing once on
-  a bad input.
+  simulation, bus plan (`doc/bus_plan.rst`), flat timing, the top
+  grid's static drop (`make check-top-drop`) and signal nets without a
+  wire (`make check-wires`, passing on link_port_route_4's detailed route
+  and failing with `WIRES_DAMAGE=1`), each shown failing once on a bad
+  input.
 
 Open (`signoff/pending` lists the sign-off items):
 
-- the partition as the current flow rebuilds it (link_port_route_3,
-  link_port_signoff_4): one open net, `ring_down_in_frame[4]`, whose
-  wire the ECO stage drops, and setup -0.7 ps at SS on `line_tx_ready`;
+- the partition's ECO route (link_port_route_4): 320 violations of the
+  router's own rules (109 shorts, 190 against VDD or VSS) in the memory
+  channels where the stage adds straps and via stacks; its first route
+  stopped with DRT-1231 on an untouched SE pin and the second ran in the
+  same session, which may be the cause (link_port_route_3's ended with
+  0). Sign-off passed on that layout; its DRC checks a sample of windows;
 - the top with the current flow (ECO on the global route, strap ends cut
-  in the floorplan, spaced clock pins): not yet run past placement; its
-  detailed route is about 2.5 hours on 8 threads;
+  in the floorplan, spaced clock pins, shift session timing the gated
+  registers): its trial on views of the placed partition
+  (link_cluster_grt_9, commit f1e3640) reached the global route with 903
+  overflow, all on two scan-chain nets routed over a west partition,
+  setup -38.4 ps and hold -56.5 ps (FF) on global-route parasitics, and
+  182.9 ps of boundary skew at `u_port0` and `u_port7`; the ECO's shift
+  session, which now times the registers behind the clock gates, found
+  11,715 hold misses (-139.2 ps) and stopped with RSZ-0060 after 6,111
+  hold buffers. No detailed route of the top has been made with the
+  current flow; it is about 2.5 hours on 8 threads;
 
 - the top's hold on link_cluster_eco_1 (link_cluster_signoff_4): -10.2 ps
   at FF in func on 161 line inputs, whose nets have no top cell, since at
@@ -196,10 +193,10 @@ Open (`signoff/pending` lists the sign-off items):
 - flat timing was not run on link_cluster_eco_1: the sign-off run ended
   too close to the landing for its 45 minutes. The latest flat figures
   are those of link_cluster_route_4;
-- the floorplan's `pdn.tcl` still ends the spine's VDD M6 straps 0.103 um
-  from the mirrored partitions; the ECO cuts them back on the routed
-  database. A rebuild of the top from its floorplan therefore routes into
-  the same 170 violations before the ECO mends them;
+- the spine's VDD M6 straps are now cut back from the mirrored
+  partitions in the floorplan (`post_pdn.tcl`, 49 strap ends), where
+  link_cluster_eco_1 cut them on the routed database; no detailed route
+  of the top has been made with that floorplan yet;
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
