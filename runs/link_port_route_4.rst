@@ -25,7 +25,7 @@ the open net ``ring_down_in_frame[4]`` and -0.7 ps of setup from
   the same check on a final layout;
 - the ECO's detailed route, when it stops with DRT-1231 (a pin without an
   access point), destroys the wires on that pin's cell and routes again
-  (commit after b4a3002).
+  (commit 4401f1c).
 
 2 Stages
 ========

@@ -16,8 +16,7 @@ of the register ring.
 
 The design is **not signed off**: the partition is, the top is not.
 `link_port` was rebuilt from the RTL with `make rebuild-link_port`
-(link_port_route_4, flow commit b4a3002 with the ECO's DRT-1231 retry
-committed after it), and its full sign-off run gives **SIGNOFF PASS**
+(link_port_route_4, flow commit 4401f1c), and its full sign-off run gives **SIGNOFF PASS**
 (link_port_signoff_5): 28 checks pass, setup +2.9 ps and hold +7.3 ps
 in every mode and corner, static drop 0.585% against 1%, LVS and routing
 clean. Its ECO stage's detailed route ended with 320 violations of the
@@ -49,12 +48,12 @@ results.
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 + 1 + 3 = 7 on all eight | link_port_signoff_2, 50a2bf6 |
 | Recovery from one corrupted flit | within two round trips (512 cycles) | 443 cycles | link_port_signoff_2, 50a2bf6 |
 | Coverage of lines and branches | at least 90% | 98.6% and 97.9% (top bench over all RTL) | `make function`, 5deef25 |
-| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +2.9 ps, hold +7.3 ps | link_port_signoff_5 on link_port_route_4, b4a3002 |
-| `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | within 32.3 ps SS, 18.8 ps FF (own clock report) | link_port_route_4, b4a3002 |
-| `link_port` static drop | 1.0% | 0.585% | link_port_signoff_5, b4a3002 |
-| `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router left 320 violations of its own rules | link_port_signoff_5, b4a3002 |
-| `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, b4a3002 |
-| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, b4a3002 |
+| `link_port` setup and hold, extracted, every mode and corner | not negative | setup +2.9 ps, hold +7.3 ps | link_port_signoff_5 on link_port_route_4, 4401f1c |
+| `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | within 32.3 ps SS, 18.8 ps FF (own clock report) | link_port_route_4, 4401f1c |
+| `link_port` static drop | 1.0% | 0.585% | link_port_signoff_5, 4401f1c |
+| `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router left 320 violations of its own rules | link_port_signoff_5, 4401f1c |
+| `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, 4401f1c |
+| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, 4401f1c |
 | `link_cluster` setup and hold, extracted, sign-off | not negative | setup met in both modes at every corner (worst +1.0 ps, func SS); hold -10.2 ps FF in func (161 line inputs), -67.4 ps SS in shift (3 `scan_in` paths into gated south flops; -227.9 ps on link_cluster_route_4) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
 | `link_cluster` mean insertion delay | about 300 ps | 784.8 ps SS, 455.3 ps FF on the extracted final layout (partition pins at 408 to 453 ps SS) | link_cluster_eco_1, 7b2ec1a |
 | Skew across a partition boundary | 30 ps | up to 70.9 ps on the extracted final layout of link_cluster_route_4 (56.3 ps after the tree); the own report reads 236.8 ps on link_cluster_eco_1, since it counts the reset stage that the ECO launches 180 ps early | link_cluster_route_4, link_cluster_cts_8, 8f8080e; link_cluster_eco_1, 7b2ec1a |
