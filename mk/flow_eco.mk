@@ -20,8 +20,13 @@
 #   ECO_SHIFT_HOLD_MARGIN hold margin of the shift-mode repair, ps
 #   ECO_SLEW_MARGIN       slew and capacitance margin, percent
 #   ECO_SHIFT_SDC         the shift-mode constraints
+#   ECO_SHIFT_LEFT_*      endpoints that the shift-mode repair leaves
+#                         under MARGIN ps get a DELAY_CELL each, for up
+#                         to ROUNDS rounds; more than LIMIT stop the ECO
 TOP_ECO_SETTINGS = ECO_EARLY_LAUNCH=180 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=25 \
                    ECO_SLEW_MARGIN=10 \
+                   ECO_SHIFT_LEFT_MARGIN=10 ECO_SHIFT_LEFT_LIMIT=500 ECO_SHIFT_LEFT_ROUNDS=8 \
+                   ECO_SHIFT_DELAY_CELL=HB2xp67_ASAP7_75t_R \
                    ECO_SHIFT_SDC=$(ROOT)/constraints/link_cluster.shift.sdc
 
 .PHONY: eco-link_cluster

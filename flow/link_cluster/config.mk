@@ -102,6 +102,13 @@ export DONT_BUFFER_PORTS = 1
 
 export PRE_RESIZE_TCL    = $(ROOT)/flow/link_cluster/test_nets.tcl
 
+# The partition columns' chain ends run down the spine on buffers of
+# their own (scan_feedthrough.tcl), each STEP um from the last and INSET
+# um from the column's edge
+export SCAN_FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_FEEDTHROUGH_STEP   = 90
+export SCAN_FEEDTHROUGH_INSET  = 6
+
 # The resizer puts buffers on Steiner points over the partitions, up to
 # 112 um from a free row across and 65 um up or down. The stock reach of
 # 500 sites and 100 rows (27 um) left such buffers unplaced. The limit

@@ -72,54 +72,63 @@ proc driver_of {net} {
     return NULL
 }
 
-set means  [leaf_means]
-set centre [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
-set late   [dict filter $means script {name mean} { expr {$mean > $centre + $leaf_late} }]
-set worst  [tcl::mathfunc::max {*}[dict values $means]]
+# A moved leaf can make its new branch late in turn: link_cluster_grt_9
+# kept a leaf 59 ps after the mean after one pass. The move is repeated
+# on fresh means, up to three passes, until no leaf is late.
+set moved_total 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set means  [leaf_means]
+    set centre [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+    set late   [dict filter $means script {name mean} { expr {$mean > $centre + $leaf_late} }]
+    set worst  [tcl::mathfunc::max {*}[dict values $means]]
 
-# Branch buffers that drive leaves, each with the latest of its leaves
-set branches [dict create]
-dict for {name mean} $means {
-    set parent [driver_of [[[$block findInst $name] findITerm A] getNet]]
-    if {$parent eq "NULL"} continue
-    set key [$parent getName]
-    if {![dict exists $branches $key] || [dict get $branches $key] < $mean} { dict set branches $key $mean }
-}
-set moved 0
-dict for {name mean} $late {
-    set leaf [$block findInst $name]
-    lassign [$leaf getLocation] x y
-    set best ""
-    set best_distance 0
-    dict for {branch branch_late} $branches {
-        if {$branch_late > $centre + $leaf_late} continue
-        lassign [[$block findInst $branch] getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $branch; set best_distance $distance }
+    # Branch buffers that drive leaves, each with the latest of its leaves
+    set branches [dict create]
+    dict for {name mean} $means {
+        set parent [driver_of [[[$block findInst $name] findITerm A] getNet]]
+        if {$parent eq "NULL"} continue
+        set key [$parent getName]
+        if {![dict exists $branches $key] || [dict get $branches $key] < $mean} { dict set branches $key $mean }
     }
-    if {$best eq ""} { utl::error FLW 1083 "No branch buffer without late leaves for $name" }
-    set input [$leaf findITerm A]
-    set old   [$input getNet]
-    $input disconnect
-    $input connect [[[$block findInst $best] findITerm Y] getNet]
-    incr moved
-    # Buffers that now drive nothing go, up the chain
-    set net $old
-    while {$net ne "NULL"} {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads]} break
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set next [[$driver findITerm A] getNet]
-        utl::info FLW 1084 "Removed [$driver getName], which drove nothing"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $next
+    set moved 0
+    dict for {name mean} $late {
+        set leaf [$block findInst $name]
+        lassign [$leaf getLocation] x y
+        set best ""
+        set best_distance 0
+        dict for {branch branch_late} $branches {
+            if {$branch_late > $centre + $leaf_late} continue
+            lassign [[$block findInst $branch] getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $branch; set best_distance $distance }
+        }
+        if {$best eq ""} { utl::error FLW 1083 "No branch buffer without late leaves for $name" }
+        set input [$leaf findITerm A]
+        set old   [$input getNet]
+        $input disconnect
+        $input connect [[[$block findInst $best] findITerm Y] getNet]
+        incr moved
+        # Buffers that now drive nothing go, up the chain
+        set net $old
+        while {$net ne "NULL"} {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads]} break
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set next [[$driver findITerm A] getNet]
+            utl::info FLW 1084 "Removed [$driver getName], which drove nothing"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $next
+        }
     }
+    if {$pass == 1} { set first_worst $worst; set first_centre $centre }
+    incr moved_total $moved
+    if {$moved == 0} break
 }
 set after [tcl::mathfunc::max {*}[dict values [leaf_means]]]
-utl::info FLW 1082 [format "Late leaves: %d of %d moved, latest leaf %.1f ps before and %.1f ps after, mean %.1f ps at SS" \
-    $moved [dict size $means] $worst $after $centre]
+utl::info FLW 1082 [format "Late leaves: %d moves in %d passes over %d leaves, latest leaf %.1f ps before and %.1f ps after, mean %.1f ps at SS" \
+    $moved_total [expr {min($pass, 3)}] [dict size $means] $first_worst $after $first_centre]
 
 # ----------------------------------------------------------------------
 # Free registers of the banks
@@ -509,27 +518,49 @@ utl::info FLW 1077 [format "Delay ahead of the %s: %d %s, %.1f ps a buffer at SS
 # registers shift into link_clk registers and drive ring_out_*. Their
 # own tree is about 120 ps long against about 870 ps on link_clk, so
 # shift hold missed by 704 ps at SS (link_cluster_signoff_1). A chain of
-# delay buffers at the ring_clk port brings them to the link_clk
-# registers' mean. In func the clocks are asynchronous and the ring
-# ports have 2.5 ns, so the longer tree costs nothing there.
-proc clock_mean {clock} {
+# delay buffers at the ring_clk port brings them to the bridge's link_clk
+# registers, the only registers that they exchange data with. In func
+# the clocks are asynchronous and the ring ports have 2.5 ns, so the
+# longer tree costs nothing there.
+#
+# The chain's cells scale from SS to FF by about 0.50 and the link_clk
+# tree, whose wires are long, by about 0.59, so one length cannot meet
+# both corners. link_cluster_grt_9 matched the mean of all link_clk
+# registers at SS: at FF the ring registers then came 42 ps early, the
+# bridge's link_clk registers sat 55 ps (SS) and 97 ps (FF) after them,
+# and shift hold missed by 139 ps at FF on the bridge's crossings. The
+# length is now chosen so that the larger of the two corners' gaps to
+# the bridge's own link_clk registers is least.
+proc ring_means {} {
     estimate_parasitics -placement
-    lassign [::clock_arrival::measure $clock] name pins means
-    return [expr {[dict get $means slow] * 1e12}]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set result {}
+    foreach {clock filter} {ring_clk * link_clk u_ring_bridge.*} {
+        foreach corner {slow fast} {
+            set values {}
+            dict for {pin corners} [dict get $all $clock] {
+                if {![string match $filter [sta::get_full_name $pin]]} continue
+                lappend values [dict get $corners $corner]
+            }
+            if {![llength $values]} { utl::error FLW 1085 "No $clock registers matching $filter" }
+            dict set result $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+        }
+    }
+    return $result
+}
+proc ring_gaps {means} {
+    return [list [expr {[dict get $means link_clk slow] - [dict get $means ring_clk slow]}] \
+                 [expr {[dict get $means link_clk fast] - [dict get $means ring_clk fast]}]]
 }
 
-# Each buffer's delay depends on its wire, so a second pass tops up what
-# the first left
 set ring_port  [[$block findBTerm ring_clk] getNet]
 set ring_loads [$ring_port getITerms]
 set ring_x     [[[$block findBTerm ring_clk] getBBox] xMin]
 set ring_y     [expr {[[[$block findBTerm ring_clk] getBBox] yMax] + [ord::microns_to_dbu 2.0]}]
-set ring_gap   [expr {[clock_mean link_clk] - [clock_mean ring_clk]}]
-set gap        $ring_gap
 set tail       $ring_port
 set ring_count 0
-foreach pass {1 2} {
-    set count [expr {max(0, int(round($gap / $::env(CLOCK_DELAY_STEP))))}]
+proc add_ring_delay {count} {
+    upvar ring_loads ring_loads tail tail ring_count ring_count ring_x ring_x ring_y ring_y
     foreach iterm $ring_loads { $iterm disconnect }
     for {set index [expr {$ring_count + 1}]} {$index <= $ring_count + $count} {incr index} {
         set inst [place_buffer clock_ring_delay_$index $::env(CLOCK_DELAY_BUFFER) $ring_x $ring_y]
@@ -540,10 +571,27 @@ foreach pass {1 2} {
     }
     foreach iterm $ring_loads { $iterm connect $tail }
     incr ring_count $count
-    set gap [expr {[clock_mean link_clk] - [clock_mean ring_clk]}]
 }
-utl::info FLW 1079 [format "Ring clock: %d delay buffers for a gap of %.1f ps at SS, %.1f ps left" \
-    $ring_count $ring_gap $gap]
+
+# A first length that stays short of the SS gap, then each corner's
+# delay a buffer from what it gave, then the rest
+lassign [ring_gaps [ring_means]] gap_slow gap_fast
+set first [expr {max(1, int(0.8 * $gap_slow / $::env(CLOCK_DELAY_STEP)))}]
+add_ring_delay $first
+lassign [ring_gaps [ring_means]] after_slow after_fast
+set step_slow [expr {($gap_slow - $after_slow) / $first}]
+set step_fast [expr {($gap_fast - $after_fast) / $first}]
+set best $first
+set best_gap inf
+for {set total $first} {$total <= 3 * $first} {incr total} {
+    set more [expr {$total - $first}]
+    set worst [expr {max(abs($after_slow - $more * $step_slow), abs($after_fast - $more * $step_fast))}]
+    if {$worst < $best_gap} { set best $total; set best_gap $worst }
+}
+add_ring_delay [expr {$best - $first}]
+lassign [ring_gaps [ring_means]] left_slow left_fast
+utl::info FLW 1079 [format "Ring clock: %d delay buffers (%.1f ps SS, %.1f ps FF each) for gaps to the bridge's link_clk registers of %.1f ps SS and %.1f ps FF; %.1f and %.1f ps left" \
+    $ring_count $step_slow $step_fast $gap_slow $gap_fast $left_slow $left_fast]
 
 # ----------------------------------------------------------------------
 # Port budgets from the built tree

@@ -139,8 +139,59 @@ set_dont_touch [get_nets line*]
 # The platform's two smaller delay cells serve the hold repair, as in the
 # tree's repair
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) \
-    -max_buffer_percent 10 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# In link_cluster_grt_9 the repair brought 11,715 endpoints to all but a
+# few, then spent its last thousand buffers on one synchronizer's first
+# stage without gain and stopped at its buffer limit (RSZ-0060). That
+# limit now ends the repair with a warning, and the endpoints it leaves
+# get delay cells at their own pins, one round at a time.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) \
+        -max_buffer_percent 10 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose} err]} {
+    if {![string match *RSZ-0060* $err] && ![string match "*Max buffer count*" $err]} {
+        utl::error FLW 1140 "Shift hold repair failed: $err"
+    }
+    utl::warn FLW 1141 "Shift hold repair stopped at its buffer limit (RSZ-0060)"
+}
+
+# Endpoints under the margin at either corner, worst first
+proc ::shift_hold_left {margin limit} {
+    set found {}
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count $limit \
+                         -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+                dict set found $pin $slack
+            }
+        }
+    }
+    return $found
+}
+
+set margin $::env(ECO_SHIFT_LEFT_MARGIN)
+set limit  $::env(ECO_SHIFT_LEFT_LIMIT)
+set added  0
+for {set round 1} {$round <= $::env(ECO_SHIFT_LEFT_ROUNDS)} {incr round} {
+    set left [::shift_hold_left $margin [expr {$limit + 1}]]
+    if {[dict size $left] == 0} break
+    if {[dict size $left] > $limit} {
+        utl::error FLW 1142 "[dict size $left] shift hold endpoints left under $margin ps after the repair, more than $limit"
+    }
+    dict for {pin slack} $left {
+        incr added
+        insert_buffer -buffer_cell $::env(ECO_SHIFT_DELAY_CELL) -load_pins [get_pins $pin] \
+            -buffer_name shift_hold_$added -net_name shift_hold_net_$added
+    }
+    estimate_parasitics -global_routing
+    utl::info FLW 1143 [format "Shift hold round %d: %d endpoints under %.0f ps, worst %.1f ps, one delay cell each" \
+        $round [dict size $left] $margin [tcl::mathfunc::min {*}[dict values $left]]]
+}
+set left [::shift_hold_left $margin [expr {$limit + 1}]]
+if {[dict size $left]} {
+    utl::warn FLW 1144 [format "%d shift hold endpoints still under %.0f ps after %d delay cells, worst %.1f ps" \
+        [dict size $left] $margin $added [tcl::mathfunc::min {*}[dict values $left]]]
+}
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
 
 eco_join_fences $block $cells_before

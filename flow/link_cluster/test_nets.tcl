@@ -8,3 +8,7 @@
 # repair_design buffers both nets like any other. Later steps read the
 # SDC afresh.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The partition columns' chain ends reach their scan_out pins down the
+# spine
+source [file join [file dirname [info script]] scan_feedthrough.tcl]
