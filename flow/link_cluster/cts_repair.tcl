@@ -532,6 +532,7 @@ utl::info FLW 1077 [format "Delay ahead of the %s: %d %s, %.1f ps a buffer at SS
 # length is now chosen so that the larger of the two corners' gaps to
 # the bridge's own link_clk registers is least.
 proc ring_means {} {
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set all [::clock_arrival::latencies [::clock_arrival::macros]]
     set result {}

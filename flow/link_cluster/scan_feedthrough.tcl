@@ -25,6 +25,8 @@ set height [$buffer getHeight]
 set ends {u_port3 0 u_port4 4}
 set count 0
 set removed 0
+set ::scan_feedthrough_cells {}
+set ::scan_feedthrough_nets {}
 foreach {name first} $ends {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 1131 "No partition $name" }
@@ -99,16 +101,20 @@ foreach {name first} $ends {
                 set next [odb::dbNet_create $block "scan_feedthrough_${name}_${bit}_$index"]
             }
             [$cell findITerm Y] connect $next
-            $cell setDoNotTouch 1
-            $previous setDoNotTouch 1
+            lappend ::scan_feedthrough_cells $cell
+            lappend ::scan_feedthrough_nets $previous
             set previous $next
             incr index
             incr count
         }
-        $previous setDoNotTouch 1
+        lappend ::scan_feedthrough_nets $previous
         incr removed [llength $old]
     }
 }
+
+# Supply pins first, since global_connect skips a cell marked dont_touch
 global_connect
+foreach cell $::scan_feedthrough_cells { $cell setDoNotTouch 1 }
+foreach net $::scan_feedthrough_nets { $net setDoNotTouch 1 }
 utl::info FLW 1134 [format "Scan feedthrough: %d buffers on 8 chain ends in place of %d, %.0f um apart, %.1f um into the spine" \
     $count $removed [ord::dbu_to_microns $step] [ord::dbu_to_microns $inset]]
