@@ -120,3 +120,40 @@ so they stay listed as a weakness of this layout until the ECO routes
 clean. The equivalence check rests 320 of 24,767 compare points on
 20,000 random cycles (``u_rx_checker.check_residue[*]``), as the
 command reports.
+
+7 Router violations, read again
+===============================
+
+The 320 violations of section 3 were read again after the run, on the
+stored databases, with no new route. The second route of the session
+starts its 0th iteration "with 320 violations" before it has routed
+anything, reads 641 after its 1st (every class doubled: 174 M3 shorts
+against 87, 102 M3 spacings against 51) and falls back to the first
+round's exact breakdown, with iterations 5 to 64 taking no time. The
+router thus carried the first round's markers into the second call and
+counted them with its own. The stored wires do not match the markers:
+of the 190 markers against VDD or VSS, the named net touches the marked
+box in ``eco.odb`` in 4 cases only, all at clock-buffer pins and vias
+beside the M1/M2 rails that ``routed.odb`` already had. The marker on
+``_19317_`` at x 55.62 um, y 63.97 to 64.55 um, for example, lies where
+that net's M3 wire has already stopped at y 63.67 um and moved to
+x 55.98 um.
+
+The router's own checker (``drt::check_drc``) on the stored routes, in
+18 tiles of 40 x 45 um over both memory channels, found no marker with
+VDD or VSS on ``eco.odb``, and none within 50 nm of the 320. It reports
+906 markers on ``eco.odb`` and 917 on ``routed.odb``, whose route had
+ended with 0, 844 of them identical, so that count is what the tiled
+check gives on any stored route here and was not read further. A check
+of the whole die in one session was stopped above 15.6 GB.
+
+The first round's markers came from the ECO's supply stacks: 158 of them
+touch ``pdn_repair.tcl``'s rail-to-strap stacks, 1,020 of whose 1,145
+stand on the four channel straps of ``macro_straps.tcl``, one every
+0.54 um, with M3 pads 3 to 27 nm off the M3 track grid. The router moved
+off them in its later iterations. The fix that follows is to end the
+session after clearing the wires of a DRT-1231 pin and route in a new
+one, so that no marker is carried over; it was not made or run here,
+since it rebuilds the partition and the top after it. The cause of
+DRT-1231 on that flop was not found; no new supply shape lies within
+0.5 um of it.
