@@ -23,6 +23,11 @@ set db    [ord::get_db]
 # Route layers and capacity, as in the global route. The early launch
 # below is an edit of the global route's netlist.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# The routes read back from the shift session's guides left a net of 20
+# pins routed to one of them, and repair_design stopped on it (RSZ-0074,
+# link_cluster_route_5). The top is routed afresh before any edit.
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 
 # ----------------------------------------------------------------------
