@@ -54,3 +54,6 @@ link_port_signoff_4,link_port,sign-off (SIGNOFF FAIL: 1 open net; setup -0.7 ps)
 link_cluster_grt_9,link_cluster,global route (placed partition views; current flow); ECO shift session stopped (RSZ-0060),-38.4,-225.0,-56.5,903,,7558.7,link_cluster_grt_9.rst
 link_port_route_4,link_port,rebuild to GDS (ECO route: 320 router violations),2.9,0.0,7.3,0,320,7472.0,link_port_route_4.rst
 link_port_signoff_5,link_port,sign-off (SIGNOFF PASS; DRC on 65 of 322 windows),2.9,,7.3,,0,,link_port_route_4.rst
+link_cluster_cts_9,link_cluster,clock tree (final partition views; chain ends down the spine; ring chain against the bridge),-71.3,-3401.8,-2.2,,,7638.0,link_cluster_route_5.rst
+link_cluster_grt_10,link_cluster,global route (final partition views),-65.9,-15098.7,-44.3,0,,7635.0,link_cluster_route_5.rst
+link_cluster_eco_2,link_cluster,ECO on the global route (shift with delay-cell rounds; func after a fresh global route),-64.2,-14516.1,-1.0,0,,8134.1,link_cluster_route_5.rst

@@ -1,0 +1,181 @@
+.. ======================================================================
+.. link_cluster_route_5.rst    Top rebuild on the final partition views
+.. ======================================================================
+
+======================================================================
+Run link_cluster_route_5: Top Rebuild on the Final Partition Views
+======================================================================
+
+1 Scope
+=======
+
+The top was rebuilt with ``make rebuild-link_cluster`` on 8 threads from
+placement on, on the views of the signed-off partition
+(link_port_route_4, views written one corner a session from
+``6_final``). Synthesis and floorplan found their inputs unchanged. The
+run's rows in ``runs.csv`` are link_cluster_cts_9, link_cluster_grt_10,
+link_cluster_eco_2 and link_cluster_route_5. It carries four changes to
+the flow of link_cluster_grt_9, each from a cause read in that trial:
+
+- ``scan_feedthrough.tcl`` (placement): the eight chain ends that leave
+  the partition columns at the north edges of ``u_port3`` and ``u_port4``
+  reach their ``scan_out`` pins at the south edge on buffers of their
+  own, 90 um apart in the spine, 6 um from the column, kept by
+  dont_touch. In grt_9 the resizer had buffered two of them along a
+  straight line over the west partitions, and the global route took
+  them over a partition under an M7 strap (x = 156.2 um), where every
+  layer is blocked: 903 overflow, all on those two nets.
+- ``cts_repair.tcl``: the ``ring_clk`` delay chain is sized against the
+  bridge's own ``link_clk`` registers, which are the only registers the
+  ring registers exchange data with, and at both corners. Its cells scale
+  from SS to FF by about 0.52 and the ``link_clk`` tree by about 0.59, so
+  the length that makes the larger corner gap least is taken. grt_9
+  matched the mean of all ``link_clk`` registers at SS, which left the
+  bridge's crossings 139 ps short of shift hold at FF.
+- ``cts_repair.tcl``: the move of late leaves repeats on fresh means, up
+  to three passes.
+- ``eco_shift.tcl``: the shift-mode hold repair ends at its buffer limit
+  (RSZ-0060) with a warning, and the endpoints that it leaves get one
+  HB2xp67 delay cell each at their own pins, for up to eight rounds.
+
+2 Placement and clock tree
+==========================
+
+Placement inserted the 56 feedthrough buffers in place of the 56 that
+global placement had put on those nets (FLW-1134). A first try marked
+the buffers dont_touch ahead of ``global_connect``, which then skipped
+their supply pins (ODB-0383); it was stopped, and the supply pins are
+now connected first.
+
+The tree's own report (placement estimates, SS unless noted):
+
+=================================  ============  ============
+Figure                             grt_9         route_5
+=================================  ============  ============
+Late leaves moved                  16 (1 pass)   2 (3 passes)
+``link_clk`` skew, SS / FF (ps)    129.5 / 100.0 70.5 / 63.2
+``ring_clk`` delay buffers         24            26
+Ring gap to the bridge, SS / FF    (not sized)   -32.3 / +35.8
+Endpoints with hold misses         6,341         4,651
+Hold cells                         8,185         10,169
+Setup WNS / TNS (ps)               -13.8 / -69.5 -71.3 / -3,401.8
+Hold WNS, SS / FF (ps)             -22.6 / -28.2 -2.2 / +2.7
+Boundary skew, largest (ps)        101.0         82.1
+=================================  ============  ============
+
+The partition's insertion from the final views is 333.2 ps at SS and
+194.7 ps at FF, against 360.0 and 198.4 ps from the placed views of
+grt_9, so the partitions' registers now come 41 ps before the top's mean
+at SS and 6 ps after it at FF. The delay step ahead of the partition
+branch is one buffer of 152.9 ps at SS, too coarse to add, and none was
+added. The worst setup paths are the switch inputs of ``u_south0``,
+behind five HB2xp67 hold cells (370 ps at SS) that the hold repair put
+there.
+
+3 Global route
+==============
+
+The global route has no overflow (903 in grt_9). Its own report, on the
+global route's parasitics:
+
+=================================  ============  ============
+Figure                             grt_9         route_5
+=================================  ============  ============
+Overflow                           903           0
+Setup WNS / TNS, SS (ps)           -38.4 / -225  -65.9 / -15,098.7
+Hold WNS, SS / FF (ps)             -35.3 / -56.5 -44.3 / -34.9
+Hold TNS, FF (ps)                  -28,667       -9,124
+``link_clk`` skew, SS (ps)         191.5         72.6
+Boundary skew, largest (ps)        182.9         118.1
+Cells / area (um2)                 47,592 / 7,559  48,935 / 7,635
+=================================  ============  ============
+
+The worst setup paths are now the line inputs of the west partitions
+(``line1_rx_data[79]`` -65.9 ps), whose nets carry no top cell. On the
+global route the partition pins spread from 484.2 to 539.1 ps at SS
+(512.3 to 513.9 ps after the tree): the west column's pins come about
+50 ps before the east column's, and its partitions' registers 61 ps
+before the top's mean. The worst hold misses are partition outputs into
+the stations (``u_port0`` into ``u_station_rx_b0``, -44.3 ps at SS),
+which the ECO repairs.
+
+4 ECO, shift session
+====================
+
+Before its repair the session read shift hold -212.7 ps at SS and
+-100.6 ps at FF on 11,036 endpoints, the worst on ``ring_rst_n`` into the
+ring reset synchronizer, an input whose minimum delay counts from the
+reference register at 839.8 ps while the ring registers clock at
+1,047 ps. The repair reached -84.7 ps (TNS -168.9 ps) after 1,081
+buffers and then spent 5,164 more on one endpoint,
+``u_ring_bridge.request_address[4]/SI`` (the ring chain's first flop,
+fed by ``scan_in[11]``), without gain, and stopped at its limit
+(RSZ-0060). The rounds of delay cells that follow took it on:
+
+=====  =========  ==========
+Round  Endpoints  Worst (ps)
+=====  =========  ==========
+1      78         -84.7
+2      2          -48.4
+3      2          -27.2
+4      1          -6.2
+=====  =========  ==========
+
+After legalization and the incremental route the session read shift hold
++16.5 ps at SS and -9.0 ps at FF (``sw0_tx_data`` into
+``u_south0.u_tx.beat_data_out[64]``), with 21,268 cells new, resized or
+moved. The 5,164 buffers that did not help stay in this layout; the next
+run caps the resizer's share far lower and leaves the rest to the rounds.
+
+5 ECO, functional session
+=========================
+
+The first functional session stopped in ``repair_design`` with RSZ-0074:
+the routes read back from the shift session's guides had ``net24299``
+(20 pins, driven by ``load_slew24300``) routed to one pin only. The
+session now routes the top afresh before its edits (commit b00e6ca). It
+was rerun alone on the shift session's database, which the committed
+``eco_shift.tcl`` had made in this run, and the stage's stamp was then
+recorded for the new scripts without running the shift session again.
+
+The fresh global route read setup -112.5 ps at SS and hold -120.2 ps at
+SS and -73.0 ps at FF before the repair. The repair hung the reset
+pipeline's last stage from ``clknet_0_link_clk_regs`` (694.2 ps at SS,
+target 679.8 ps), inserted 215 buffers and 39 hold cells and resized 23
+cells, with 1,113 cells new, resized or moved. The clock report of the
+ECO's database, on global-route parasitics:
+
+=================================  =================
+Figure                             After the ECO
+=================================  =================
+Setup WNS / TNS, SS (ps)           -64.2 / -14,516.1
+Hold WNS, SS / FF (ps)             -0.5 / -1.0
+Hold TNS, FF (ps)                  -2.6
+Cells / area (um2)                 55,518 / 8,134.1
+Partitions less top mean, SS / FF  -59.5 / -9.5 ps
+Port registers off mean, SS        -33.5 / +21.3 ps (limit 47)
+Boundary skew, largest (ps)        119.6
+=================================  =================
+
+Every one of the worst setup paths is a line input of a west partition
+(``line1_rx_data[79]`` -64.2 ps), whose net the ECO leaves alone by
+design. The ECO cannot repair them; the partitions' clock against the
+top's mean decides them (section 7).
+
+6 Detailed route
+================
+
+The detailed route (8 threads) started at 01:38 UTC on the ECO's
+database and was still running when this record was written; its
+result is not part of this record.
+
+7 What follows
+==============
+
+- The line inputs' setup at SS depends on the partitions' clock against
+  the top's mean, and the partition branch's pins spread by 55 ps on the
+  global route. The branch needs a finer delay than one 153 ps buffer
+  and a balance of its west and east halves on global-route parasitics.
+- The shift repair's resizer pass needs a lower buffer cap, so that the
+  delay-cell rounds take the last endpoints without 5,000 idle buffers.
+- Sign-off and flat timing of this layout were not run.

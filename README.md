@@ -19,17 +19,21 @@ The design is **not signed off**: the partition is, the top is not.
 (link_port_route_4, flow commit 4401f1c), and its full sign-off run gives **SIGNOFF PASS**
 (link_port_signoff_5): 28 checks pass, setup +2.9 ps and hold +7.3 ps
 in every mode and corner, static drop 0.585% against 1%, LVS and routing
-clean. Its ECO stage's detailed route ended with 320 violations of the
-router's own rules, in the memory channels where the stage adds supply
-straps; sign-off's DRC, which checks 65 of the die's 322 windows, found
-none, and those 320 stay listed below until the ECO routes clean.
-The top has no layout of the current flow: its trial on views of the
-placed partition (link_cluster_grt_9) reached the global route with 903
-overflow on two scan nets, and the ECO's shift session, which now times
-the registers behind the clock gates, stopped after 6,111 hold buffers.
-The top's figures below are those of link_cluster_eco_1 (commit
-7b2ec1a), a layout that the current flow no longer makes, on the
-partition of link_port_signoff_3.
+clean. Its ECO stage's detailed route reported 320 violations of the
+router's own rules; read again on the stored routes, they are the first
+round's markers, counted a second time by the same session's second
+route, and none of the stored wires touches VDD or VSS there
+(link_port_route_4, section 7).
+The top was rebuilt with the current flow on the partition's final views
+(link_cluster_route_5, flow commit b00e6ca): the global route has no
+overflow and the `link_clk` skew after the tree fell from 129.5 to
+70.5 ps, but the line inputs of the west partitions miss setup by
+64.2 ps at SS on the global route, since those partitions' registers
+come 60 ps before the top's mean there. Its detailed route was still running when this state landed.
+No sign-off or flat timing was run on it. The top's sign-off figures
+below are still those of link_cluster_eco_1 (commit 7b2ec1a), a layout
+that the current flow no longer makes, on the partition of
+link_port_signoff_3.
 The RTL is frozen (specification section 14.1) at commit a1d04bb. The
 layout pictures are of link_port_signoff_3's and link_cluster_eco_1's
 layouts; `runs/link_port_route_4.png` is of link_port_route_4's.
@@ -51,7 +55,7 @@ results.
 | `link_port` setup and hold, extracted, every mode and corner | not negative | setup +2.9 ps, hold +7.3 ps | link_port_signoff_5 on link_port_route_4, 4401f1c |
 | `link_port` port registers off the mean clock arrival | at most 5% (47 ps) | within 32.3 ps SS, 18.8 ps FF (own clock report) | link_port_route_4, 4401f1c |
 | `link_port` static drop | 1.0% | 0.585% | link_port_signoff_5, 4401f1c |
-| `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router left 320 violations of its own rules | link_port_signoff_5, 4401f1c |
+| `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router reported 320 violations of its own rules, which are its first round's markers counted again, with none of the stored wires against VDD or VSS there | link_port_signoff_5, 4401f1c; link_port_route_4 section 7 |
 | `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, 4401f1c |
 | `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, 4401f1c |
 | `link_cluster` setup and hold, extracted, sign-off | not negative | setup met in both modes at every corner (worst +1.0 ps, func SS); hold -10.2 ps FF in func (161 line inputs), -67.4 ps SS in shift (3 `scan_in` paths into gated south flops; -227.9 ps on link_cluster_route_4) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
@@ -100,6 +104,15 @@ Closed in this state:
   a `ring_clk` delay chain for shift and the re-hanging of late leaves
   took the skew across a partition boundary from 132 to 56 ps after the
   tree (70.9 ps on the extracted final layout of link_cluster_route_4);
+- the top with the current flow to its ECO (link_cluster_route_5): the
+  partition columns' chain ends run down the spine on buffers of their
+  own, and the global route has no overflow (903 in the trial
+  link_cluster_grt_9); the `ring_clk` delay chain is sized against the
+  bridge's `link_clk` registers at both corners (-32.3 ps SS, +35.8 ps
+  FF left); the ECO's shift session, timing the gated registers, ends
+  its resizer pass at the buffer limit and closes the endpoints left
+  with delay cells (78, 2, 2 and 1 in four rounds), from -212.7 ps to
+  +16.5 ps at SS and -9.0 ps at FF;
 - the top's ECO stage (`make eco-link_cluster`, part of the release):
   on link_cluster_route_4 it repaired hold under the shift constraints
   (188 cells), hung the last reset stage 179 ps early and repaired slew,
@@ -139,23 +152,27 @@ Closed in this state:
 
 Open (`signoff/pending` lists the sign-off items):
 
-- the partition's ECO route (link_port_route_4): 320 violations of the
-  router's own rules (109 shorts, 190 against VDD or VSS) in the memory
-  channels where the stage adds straps and via stacks; its first route
-  stopped with DRT-1231 on an untouched SE pin and the second ran in the
-  same session, which may be the cause (link_port_route_3's ended with
-  0). Sign-off passed on that layout; its DRC checks a sample of windows;
-- the top with the current flow (ECO on the global route, strap ends cut
-  in the floorplan, spaced clock pins, shift session timing the gated
-  registers): its trial on views of the placed partition
-  (link_cluster_grt_9, commit f1e3640) reached the global route with 903
-  overflow, all on two scan-chain nets routed over a west partition,
-  setup -38.4 ps and hold -56.5 ps (FF) on global-route parasitics, and
-  182.9 ps of boundary skew at `u_port0` and `u_port7`; the ECO's shift
-  session, which now times the registers behind the clock gates, found
-  11,715 hold misses (-139.2 ps) and stopped with RSZ-0060 after 6,111
-  hold buffers. No detailed route of the top has been made with the
-  current flow; it is about 2.5 hours on 8 threads;
+- the partition's ECO route (link_port_route_4): after a DRT-1231 stop
+  on an untouched SE pin, the stage routes again in the same session,
+  and that second route carries the first round's 320 markers into its
+  count. The stored routes show none of them against VDD or VSS, read
+  with the router's own checker in 18 tiles over the memory channels;
+  a check of the whole die was not made. The fix, a new session for the
+  second route, is not yet in the flow, since it rebuilds the partition
+  and the top behind it. Why DRT-1231 stops on that flop is not known;
+- the top with the current flow (link_cluster_route_5, flow commit
+  b00e6ca, on link_port_route_4's views): the global route has no
+  overflow, and the ECO left setup -64.2 ps at SS (TNS -14,516 ps) and
+  hold -0.5 ps at SS and -1.0 ps at FF on global-route parasitics. The
+  setup misses are the west partitions' line inputs, whose nets carry no
+  top cell: the partition's final views give 333.2 ps of insertion,
+  27 ps less than the placed views the branch was set for, the branch's
+  delay step is one 153 ps buffer, and on the global route the west
+  column's pins come about 50 ps before the east column's. The shift
+  session's resizer spent 5,164 of its 6,245 hold buffers on one
+  endpoint without gain before the delay-cell rounds closed it; those
+  buffers stay in this layout. Its detailed route was still running when this state landed; sign-off,
+  flat timing and the bus plan were not run on it;
 
 - the top's hold on link_cluster_eco_1 (link_cluster_signoff_4): -10.2 ps
   at FF in func on 161 line inputs, whose nets have no top cell, since at
