@@ -45,7 +45,8 @@ Placement inserted the 56 feedthrough buffers in place of the 56 that
 global placement had put on those nets (FLW-1134). A first try marked
 the buffers dont_touch ahead of ``global_connect``, which then skipped
 their supply pins (ODB-0383); it was stopped, and the supply pins are
-now connected first.
+now connected first. The picture ``link_cluster_place.png`` is of this
+run's placement.
 
 The tree's own report (placement estimates, SS unless noted):
 
