@@ -96,7 +96,10 @@ The worst setup paths are now the line inputs of the west partitions
 global route the partition pins spread from 484.2 to 539.1 ps at SS
 (512.3 to 513.9 ps after the tree): the west column's pins come about
 50 ps before the east column's, and its partitions' registers 61 ps
-before the top's mean. The worst hold misses are partition outputs into
+before the top's mean. The guides of the ECO's global route show why:
+each row buffer at the spine's centre drives its west pin by a 91 um M6
+wire and its east pin by an M4 wire of the same length, raised to M6 only
+at the pin. The worst hold misses are partition outputs into
 the stations (``u_port0`` into ``u_station_rx_b0``, -44.3 ps at SS),
 which the ECO repairs.
 
@@ -175,8 +178,9 @@ result is not part of this record.
 
 - The line inputs' setup at SS depends on the partitions' clock against
   the top's mean, and the partition branch's pins spread by 55 ps on the
-  global route. The branch needs a finer delay than one 153 ps buffer
-  and a balance of its west and east halves on global-route parasitics.
+  global route. The branch needs a finer delay than one 153 ps buffer,
+  and both halves of each row net on the same layer (M6), so that the
+  east pins no longer come later than the west ones.
 - The shift repair's resizer pass needs a lower buffer cap, so that the
   delay-cell rounds take the last endpoints without 5,000 idle buffers.
 - Sign-off and flat timing of this layout were not run.
