@@ -36,7 +36,8 @@ that the current flow no longer makes, on the partition of
 link_port_signoff_3.
 The RTL is frozen (specification section 14.1) at commit a1d04bb. The
 layout pictures are of link_port_signoff_3's and link_cluster_eco_1's
-layouts; `runs/link_port_route_4.png` is of link_port_route_4's.
+layouts; `runs/link_port_route_4.png` is of link_port_route_4's and
+`runs/link_cluster_place.png` of link_cluster_route_5's placement.
 Each figure below names its run and the commit whose flow made it.
 
 ## Targets and results
