@@ -931,8 +931,8 @@ a chain of delay buffers at its port that brings its registers to the bridge's
 own ``link_clk`` registers, the only registers they exchange data with. The
 chain's cells slow from FF to SS by more than the ``link_clk`` tree does, so no
 length meets both corners, and the length that makes the larger of the two gaps
-least is used (32 ps early at SS and 36 ps late at FF after the tree of
-link_cluster_route_5). In ``func``
+least is used (the ``ring_clk`` registers 32 ps late at SS and 36 ps early at
+FF after the tree of link_cluster_route_5). In ``func``
 the two clocks are unrelated and the ring ports have 2.5 ns, so the longer
 tree costs nothing there. The routed layout misses that aim: flat timing of
 link_cluster_route_4 puts the ``ring_clk`` registers' mean 117 ps after the

@@ -56,7 +56,7 @@ Figure                             grt_9         route_5
 Late leaves moved                  16 (1 pass)   2 (3 passes)
 ``link_clk`` skew, SS / FF (ps)    129.5 / 100.0 70.5 / 63.2
 ``ring_clk`` delay buffers         24            26
-Ring gap to the bridge, SS / FF    (not sized)   -32.3 / +35.8
+Bridge less ring, SS / FF (ps)     (not sized)   -32.3 / +35.8
 Endpoints with hold misses         6,341         4,651
 Hold cells                         8,185         10,169
 Setup WNS / TNS (ps)               -13.8 / -69.5 -71.3 / -3,401.8

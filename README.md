@@ -109,8 +109,8 @@ Closed in this state:
   partition columns' chain ends run down the spine on buffers of their
   own, and the global route has no overflow (903 in the trial
   link_cluster_grt_9); the `ring_clk` delay chain is sized against the
-  bridge's `link_clk` registers at both corners (-32.3 ps SS, +35.8 ps
-  FF left); the ECO's shift session, timing the gated registers, ends
+  bridge's `link_clk` registers at both corners (after the tree the
+  ring registers come 32.3 ps after them at SS and 35.8 ps before at FF); the ECO's shift session, timing the gated registers, ends
   its resizer pass at the buffer limit and closes the endpoints left
   with delay cells (78, 2, 2 and 1 in four rounds), from -212.7 ps to
   +16.5 ps at SS and -9.0 ps at FF;
