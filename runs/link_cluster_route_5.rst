@@ -50,19 +50,19 @@ run's placement.
 
 The tree's own report (placement estimates, SS unless noted):
 
-=================================  ============  ============
-Figure                             grt_9         route_5
-=================================  ============  ============
-Late leaves moved                  16 (1 pass)   2 (3 passes)
-``link_clk`` skew, SS / FF (ps)    129.5 / 100.0 70.5 / 63.2
-``ring_clk`` delay buffers         24            26
-Bridge less ring, SS / FF (ps)     (not sized)   -32.3 / +35.8
-Endpoints with hold misses         6,341         4,651
-Hold cells                         8,185         10,169
-Setup WNS / TNS (ps)               -13.8 / -69.5 -71.3 / -3,401.8
-Hold WNS, SS / FF (ps)             -22.6 / -28.2 -2.2 / +2.7
-Boundary skew, largest (ps)        101.0         82.1
-=================================  ============  ============
+=================================  ================  =================
+Figure                             grt_9             route_5
+=================================  ================  =================
+Late leaves moved                  16 (1 pass)       2 (3 passes)
+``link_clk`` skew, SS / FF (ps)    129.5 / 100.0     70.5 / 63.2
+``ring_clk`` delay buffers         24                26
+Bridge less ring, SS / FF (ps)     (not sized)       -32.3 / +35.8
+Endpoints with hold misses         6,341             4,651
+Hold cells                         8,185             10,169
+Setup WNS / TNS (ps)               -13.8 / -69.5     -71.3 / -3,401.8
+Hold WNS, SS / FF (ps)             -22.6 / -28.2     -2.2 / +2.7
+Boundary skew, largest (ps)        101.0             82.1
+=================================  ================  =================
 
 The partition's insertion from the final views is 333.2 ps at SS and
 194.7 ps at FF, against 360.0 and 198.4 ps from the placed views of
@@ -79,17 +79,17 @@ there.
 The global route has no overflow (903 in grt_9). Its own report, on the
 global route's parasitics:
 
-=================================  ============  ============
-Figure                             grt_9         route_5
-=================================  ============  ============
-Overflow                           903           0
-Setup WNS / TNS, SS (ps)           -38.4 / -225  -65.9 / -15,098.7
-Hold WNS, SS / FF (ps)             -35.3 / -56.5 -44.3 / -34.9
-Hold TNS, FF (ps)                  -28,667       -9,124
-``link_clk`` skew, SS (ps)         191.5         72.6
-Boundary skew, largest (ps)        182.9         118.1
-Cells / area (um2)                 47,592 / 7,559  48,935 / 7,635
-=================================  ============  ============
+=================================  ================  =================
+Figure                             grt_9             route_5
+=================================  ================  =================
+Overflow                           903               0
+Setup WNS / TNS, SS (ps)           -38.4 / -225      -65.9 / -15,098.7
+Hold WNS, SS / FF (ps)             -35.3 / -56.5     -44.3 / -34.9
+Hold TNS, FF (ps)                  -28,667           -9,124
+``link_clk`` skew, SS (ps)         191.5             72.6
+Boundary skew, largest (ps)        182.9             118.1
+Cells / area (um2)                 47,592 / 7,559    48,935 / 7,635
+=================================  ================  =================
 
 The worst setup paths are now the line inputs of the west partitions
 (``line1_rx_data[79]`` -65.9 ps), whose nets carry no top cell. On the
