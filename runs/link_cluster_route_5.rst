@@ -169,9 +169,22 @@ top's mean decides them (section 7).
 6 Detailed route
 ================
 
-The detailed route (8 threads) started at 01:38 UTC on the ECO's
-database and was still running when this record was written; its
-result is not part of this record.
+The flow's detailed route (8 threads, capped at iteration 8) started on
+the ECO's database and was still in its third optimization iteration
+when this state landed, about two hours in, at a peak of 39.3 GB for the
+machine (a CI run beside it included). Violations after each finished
+iteration, against link_cluster_route_4:
+
+==========  ======  =====  =====
+Iteration   0       1      2
+==========  ======  =====  =====
+route_5     20,048  5,027  4,021
+route_4     16,348  2,577  1,881
+==========  ======  =====  =====
+
+Where the violations lie was not read; the router writes its report at
+the end. The route's result, the final stage and the GDS are not part of
+this record.
 
 7 What follows
 ==============
@@ -183,4 +196,7 @@ result is not part of this record.
   east pins no longer come later than the west ones.
 - The shift repair's resizer pass needs a lower buffer cap, so that the
   delay-cell rounds take the last endpoints without 5,000 idle buffers.
+- The detailed route runs about twice as many violations as route_4's
+  after each of its first iterations; where they stand must be read
+  from its report before this layout is taken further.
 - Sign-off and flat timing of this layout were not run.
