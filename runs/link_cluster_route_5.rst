@@ -170,17 +170,17 @@ top's mean decides them (section 7).
 ================
 
 The flow's detailed route (8 threads, capped at iteration 8) started on
-the ECO's database and was still in its sixth optimization iteration
+the ECO's database and was in its last (ninth) optimization iteration
 when this state landed, about two and a half hours in, at a peak of 39.3 GB for the
 machine (a CI run beside it included). Violations after each finished
 iteration, against link_cluster_route_4:
 
-==========  ======  =====  =====  =====  =====
-Iteration   0       1      2      3      4
-==========  ======  =====  =====  =====  =====
-route_5     20,048  5,027  4,021  141    133
-route_4     16,348  2,577  1,881  224    183
-==========  ======  =====  =====  =====  =====
+==========  ======  =====  =====  =====  =====  =====  =====  =====
+Iteration   0       1      2      3      4      5      6      7
+==========  ======  =====  =====  =====  =====  =====  =====  =====
+route_5     20,048  5,027  4,021  141    133    31     9      9
+route_4     16,348  2,577  1,881  224    183    174    172    171
+==========  ======  =====  =====  =====  =====  =====  =====  =====
 
 Where the violations lie was not read; the router writes its report at
 the end. The route's result, the final stage and the GDS are not part of
@@ -196,7 +196,8 @@ this record.
   east pins no longer come later than the west ones.
 - The shift repair's resizer pass needs a lower buffer cap, so that the
   delay-cell rounds take the last endpoints without 5,000 idle buffers.
-- The detailed route came down to 133 violations after its fifth
-  iteration (183 on route_4); where they stand must be read from its
-  report before this layout is taken further.
+- The detailed route came down to 9 violations after its eighth
+  iteration (171 on route_4); where they stand must be read from its
+  report, and its final stage checked, before this layout is taken
+  further.
 - Sign-off and flat timing of this layout were not run.

@@ -30,7 +30,7 @@ overflow and the `link_clk` skew after the tree fell from 129.5 to
 70.5 ps, but the line inputs of the west partitions miss setup by
 64.2 ps at SS on the global route, since those partitions' registers
 come 60 ps before the top's mean there. Its detailed route was still running when this state landed, with
-133 violations after its fifth of nine iterations (183 on
+9 violations after its eighth of nine iterations (171 on
 link_cluster_route_4).
 No sign-off or flat timing was run on it. The top's sign-off figures
 below are still those of link_cluster_eco_1 (commit 7b2ec1a), a layout
@@ -174,8 +174,8 @@ Open (`signoff/pending` lists the sign-off items):
   column's pins come about 50 ps before the east column's. The shift
   session's resizer spent 5,164 of its 6,245 hold buffers on one
   endpoint without gain before the delay-cell rounds closed it; those
-  buffers stay in this layout. Its detailed route was still running when this state landed (133
-  violations after its fifth of nine iterations); sign-off,
+  buffers stay in this layout. Its detailed route was still running when this state landed (9
+  violations after its eighth of nine iterations); sign-off,
   flat timing and the bus plan were not run on it;
 
 - the top's hold on link_cluster_eco_1 (link_cluster_signoff_4): -10.2 ps
