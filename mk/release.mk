@@ -84,7 +84,7 @@ TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl 
 TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl
 TOP_ECO_SCRIPTS       = $(addprefix $(TOP_DIR)/,eco_shift.tcl eco.tcl eco_place.tcl) \
                         constraints/link_cluster.shift.sdc mk/flow_eco.mk
-TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/clock_report.tcl
+TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/net_names.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
 # the global route, where ideas are judged

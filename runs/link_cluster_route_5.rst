@@ -169,22 +169,32 @@ top's mean decides them (section 7).
 6 Detailed route
 ================
 
-The flow's detailed route (8 threads, capped at iteration 8) started on
-the ECO's database and was in its last (ninth) optimization iteration
-when this state landed, about two and a half hours in, at a peak of 39.3 GB for the
-machine (a CI run beside it included). Violations after each finished
-iteration, against link_cluster_route_4:
+The flow's detailed route (8 threads, capped at 16 iterations) ran on
+the ECO's database. A first run was still going when the session that
+started it ended; it was run again from the same database and scripts,
+and its counts repeated the first run's to the tenth iteration, as a
+route at a fixed thread count should. The second run ended clean after
+14 iterations, in 2 h 55 min of routing (3 h 05 min for the stage), at
+a peak of 38.5 GB for the router (39.4 GB for the stage). Violations
+after each iteration, against link_cluster_route_4:
 
-==========  ======  =====  =====  =====  =====  =====  =====  =====
-Iteration   0       1      2      3      4      5      6      7
-==========  ======  =====  =====  =====  =====  =====  =====  =====
-route_5     20,048  5,027  4,021  141    133    31     9      9
-route_4     16,348  2,577  1,881  224    183    174    172    171
-==========  ======  =====  =====  =====  =====  =====  =====  =====
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Iteration  0       1      2      3    4    5    6    7    8    9    10   11   12   13
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+route_5    20,048  5,027  4,021  898  335  141  133  66   31   9    9    4    1    0
+route_4    16,348  2,577  1,881  224  183  174  172  171  170  ..   ..   ..   ..   ..
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-Where the violations lie was not read; the router writes its report at
-the end. The route's result, the final stage and the GDS are not part of
-this record.
+route_4 ran under the earlier cap (``DETAILED_ROUTE_END_ITERATION = 8``)
+and ended at 170.
+
+An earlier version of this record gave the route_5 row as 20,048, 5,027,
+4,021, 141, 133, 31, 9 and 9 for iterations 0 to 7, and the cap as eight
+iterations: three counts (898, 335, 66) had been left out when the log
+was read, which shifted the rest, and the cap is 16. The router's
+report (``5_route_drc.rpt``) is empty, and the antenna check after it
+found no net or pin violation. Wire length 1,679,344 um (M3 737,911,
+M5 524,185, M4 183,377, M2 111,775, M7 65,282, M6 56,811), 550,043 vias.
 
 7 What follows
 ==============
