@@ -196,18 +196,117 @@ report (``5_route_drc.rpt``) is empty, and the antenna check after it
 found no net or pin violation. Wire length 1,679,344 um (M3 737,911,
 M5 524,185, M4 183,377, M2 111,775, M7 65,282, M6 56,811), 550,043 vias.
 
-7 What follows
+7 Final layout
 ==============
 
-- The line inputs' setup at SS depends on the partitions' clock against
-  the top's mean, and the partition branch's pins spread by 55 ps on the
-  global route. The branch needs a finer delay than one 153 ps buffer,
-  and both halves of each row net on the same layer (M6), so that the
-  east pins no longer come later than the west ones.
-- The shift repair's resizer pass needs a lower buffer cap, so that the
-  delay-cell rounds take the last endpoints without 5,000 idle buffers.
-- The detailed route came down to 9 violations after its eighth
-  iteration (171 on route_4); where they stand must be read from its
-  report, and its final stage checked, before this layout is taken
-  further.
-- Sign-off and flat timing of this layout were not run.
+The final stage (``make rebuild-link_cluster``, stage top-final) filled
+the rows, wrote the final database and its SPEF, and merged the
+partition's GDS (link_port_route_4). Its first run was stopped in the
+final report: reading the SPEF gave over 1,000 STA-1652 warnings
+(``pin scan_feedthrough_u_port4_0_5:20 not found``). The placement's
+chain-end buffers of section 1 drive nets with their own names, and a
+SPEF names a net's inner nodes NET:N and a cell's pins INST:PIN, so the
+reader took those 48 nets for cells and left them without parasitics.
+The final stage now renames each net that shares an instance's name
+before it writes the database (``net_names.tcl``, from the final
+report's hook; commit b07d446); the rerun renamed 48 nets and its SPEF
+read without a warning. The check at the end of that script, which
+fails the stage if any name is still shared, was not seen failing: no
+input was found that keeps a name shared after the rename.
+
+The flow's final report (one SPEF for all corners, func constraints):
+setup -18.2 ps (TNS -284.8 ps, 65 endpoints), hold -4.4 ps (3
+endpoints), 325 pins over the slew limit, static drop 1.30% VDD and
+1.02% VSS (the flow's own analysis, every strap a source). The
+project's clock report of the final database, on the extracted
+parasitics, against the ECO's database on the global route:
+
+=================================  ==================  ==================
+Figure                             ECO (global route)  Final (extracted)
+=================================  ==================  ==================
+Setup WNS / TNS, SS (ps)           -64.2 / -14,516.1   -15.3 / -135.8
+Hold WNS, SS / FF (ps)             -0.5 / -1.0         +13.0 / +1.9
+``link_clk`` mean insertion, SS    899.9               781.3
+``link_clk`` mean insertion, FF    515.5               448.2
+Partition pins, SS (ps)            484.2 to 539.1      409.1 to 465.7
+Partitions less top mean, SS / FF  -59.5 / -9.5        -13.0 / +16.5
+Port registers off mean, SS        -33.5 / +21.3       -19.9 / +34.1
+Boundary skew, largest (ps)        119.6               67.0
+``ring_clk`` mean insertion, SS    988.7               980.3
+Cells / area (um2)                 55,518 / 8,134.1    55,518 / 8,134.1
+=================================  ==================  ==================
+
+The ``link_clk`` skew of the report (245.4 ps SS, 156.5 ps FF) counts
+the reset pipeline's last stage, which the ECO launches about 180 ps
+early on purpose; the boundary skew leaves it out. The extracted tree is
+faster than the global route's estimate: the top's mean came 118.6 ps
+earlier at SS (67.3 ps at FF) and the partition pins about 75 ps
+earlier, so the partitions' registers moved from 59.5 ps before the
+top's mean to 13.0 ps before it at SS. The ``ring_clk`` registers,
+behind a chain of 26 delay buffers whose delay is in cells, came only
+8.4 ps earlier; section 8 shows what that did to shift hold. ``make check-wires`` passes on the final
+database (64,042 signal nets, none without a wire), and ``make
+bus-plan`` traced its 10,296 partition pins with the bit order holding
+(``doc/bus_plan.rst``). Picture: ``runs/link_cluster_route.png``.
+
+@@SIGNOFF@@
+
+9 Flat timing (link_cluster_flat_2)
+===================================
+
+``make flat-timing`` (3 sessions at once) timed the top's final netlist
+with the eight copies of link_port_route_4's, each copy with its own
+extracted SPEF by path, in both modes at all three corners, with no
+driver left without parasitics. Excerpt: ``runs/link_cluster_flat_2.txt``.
+
+======  ======  =========  =========  ==========================
+Mode    Corner  setup WNS  hold WNS   sign-off (setup / hold)
+======  ======  =========  =========  ==========================
+func    SS      -16.7      +13.0      -16.7 / met
+func    TT      +138.9     +6.6       met / met
+func    FF      +220.6     -11.9      met / met
+shift   SS      +5963.2    -80.9      met / -80.9
+shift   TT      +6203.2    -36.2      met / -36.2
+shift   FF      +6352.3    -13.9      met / -13.9
+======  ======  =========  =========  ==========================
+
+Flat timing agrees with sign-off except in func at FF, where the line
+inputs of ``u_port6`` miss hold by 11.9 ps (``line6_rx_data[248]``
+first, TNS -584.2 ps) that sign-off, reading the partition through its
+view, passes. The partitions' registers sit 5.4 ps before to 36.5 ps
+after the top's mean at FF (``u_port6`` latest) and 54.2 ps before to
+17.7 ps after it at SS (``u_port3`` earliest); the line inputs of
+``u_port3`` reach -11.7 ps of setup at SS in flat timing, within the
+top's worst (-16.7 ps on the switch inputs). The boundary table of the
+excerpt gives the partition's budgets with the flat slack on each side.
+
+10 What follows
+===============
+
+- Shift hold on the ring inputs: the ECO judges the clock tree on the
+  global route's parasitics, which put the ``link_clk`` registers'
+  mean 118.6 ps later at SS than extraction did, while the ring
+  registers' delay chain, made of cells, did not move. The next round
+  needs the ECO's shift repair on parasitics nearer the extracted ones
+  (or a margin sized from this run), or a scripted hold ECO on the
+  routed database for the ring inputs (136 endpoints at SS).
+- Setup on the switch inputs into the south flops (-16.7 ps at SS, 50
+  endpoints): each path carries the tree stage's hold cells; with FF
+  hold met there by +1.9 ps or more on the final database, a routed ECO
+  can swap one hold cell of each for a shorter one.
+- Slew: 325 pins over 320 ps at SS, mostly placement buffers that an
+  INVx2 feeds over a long spine net; a routed ECO that sizes those
+  drivers, then routes them again, would take them.
+- The partitions' clock against the top's mean moved from -59.5 ps on
+  the global route to -13.0 ps on the extracted layout at SS, and the
+  west line inputs' setup miss of -64.2 ps went with it (-11.7 ps flat).
+  A balance of the partition branch judged on the global route would
+  have overshot; the branch's delay must be judged on extracted
+  parasitics or on a global-route estimate calibrated against them.
+- Func hold at FF on the line inputs of ``u_port6``: -11.9 ps in flat
+  timing only, where that partition's registers come 36.5 ps after the
+  top's mean. Either the partition's line-input hold margin grows, or
+  the east column's clock comes earlier at FF; the sign-off help notes
+  that hold inside a block read 4 to 6 ps worse in flat timing than
+  alone. The same paths through the view were not compared one by one.
+- DRC of this layout did not finish (section 8).

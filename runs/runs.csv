@@ -57,4 +57,6 @@ link_port_signoff_5,link_port,sign-off (SIGNOFF PASS; DRC on 65 of 322 windows),
 link_cluster_cts_9,link_cluster,clock tree (final partition views; chain ends down the spine; ring chain against the bridge),-71.3,-3401.8,-2.2,,,7638.0,link_cluster_route_5.rst
 link_cluster_grt_10,link_cluster,global route (final partition views),-65.9,-15098.7,-44.3,0,,7635.0,link_cluster_route_5.rst
 link_cluster_eco_2,link_cluster,ECO on the global route (shift with delay-cell rounds; func after a fresh global route),-64.2,-14516.1,-1.0,0,,8134.1,link_cluster_route_5.rst
-link_cluster_route_5,link_cluster,detailed route (still running at landing; after iteration 7 of 8),,,,0,9,,link_cluster_route_5.rst
+link_cluster_route_5,link_cluster,final layout (detailed route clean after 14 iterations; own clock report on the extracted layout),-15.3,-135.8,1.9,0,0,8134.1,link_cluster_route_5.rst
+link_cluster_signoff_5,link_cluster,sign-off by groups (SIGNOFF FAIL on slack; DRC unfinished),-16.7,-196.0,-80.9,,,,link_cluster_route_5.rst
+link_cluster_flat_2,link_cluster,flat timing of both levels (extracted; every mode and corner),-16.7,-171.8,-80.9,,,,link_cluster_route_5.rst

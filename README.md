@@ -12,7 +12,7 @@ of the register ring.
 
 ![link_port routed](runs/link_port_route.png)
 
-![link_cluster routed, link_cluster_eco_1](runs/link_cluster_route.png)
+![link_cluster routed, link_cluster_route_5](runs/link_cluster_route.png)
 
 The design is **not signed off**: the partition is, the top is not.
 `link_port` was rebuilt from the RTL with `make rebuild-link_port`
@@ -24,22 +24,22 @@ router's own rules; read again on the stored routes, they are the first
 round's markers, counted a second time by the same session's second
 route, and none of the stored wires touches VDD or VSS there
 (link_port_route_4, section 7).
-The top was rebuilt with the current flow on the partition's final views
-(link_cluster_route_5, flow commit b00e6ca): the global route has no
-overflow and the `link_clk` skew after the tree fell from 129.5 to
-70.5 ps, but the line inputs of the west partitions miss setup by
-64.2 ps at SS on the global route, since those partitions' registers
-come 60 ps before the top's mean there. Its detailed route was still running when this state landed, with
-9 violations after its eighth of nine iterations (171 on
-link_cluster_route_4).
-No sign-off or flat timing was run on it. The top's sign-off figures
-below are still those of link_cluster_eco_1 (commit 7b2ec1a), a layout
-that the current flow no longer makes, on the partition of
-link_port_signoff_3.
+The top was rebuilt with the current flow on that partition's final
+views and taken to its final layout (link_cluster_route_5, flow commit
+b00e6ca to the detailed route, b07d446 for the final stage): the
+global route has no overflow, the detailed route ended with no
+violation, and the extracted layout misses setup by 16.7 ps at SS (50
+switch inputs) and shift hold by 80.9 ps at SS (ring inputs), with 325
+pins over the slew limit. Its sign-off ran by groups
+(link_cluster_signoff_5); DRC did not finish before this state landed.
+Flat timing across both levels reads the same misses, and -11.9 ps of
+func hold at FF on `u_port6`'s line inputs (link_cluster_flat_2).
 The RTL is frozen (specification section 14.1) at commit a1d04bb. The
-layout pictures are of link_port_signoff_3's and link_cluster_eco_1's
-layouts; `runs/link_port_route_4.png` is of link_port_route_4's and
-`runs/link_cluster_place.png` of link_cluster_route_5's placement.
+partition's pictures are of link_port_signoff_3's layout
+(`runs/link_port_route.png`) and link_port_route_4's
+(`runs/link_port_route_4.png`); the top's are of link_cluster_route_5's
+final layout (`runs/link_cluster_route.png`) and placement
+(`runs/link_cluster_place.png`).
 Each figure below names its run and the commit whose flow made it.
 
 ## Targets and results
@@ -61,13 +61,14 @@ results.
 | `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router reported 320 violations of its own rules, which are its first round's markers counted again, with none of the stored wires against VDD or VSS there | link_port_signoff_5, 4401f1c; link_port_route_4 section 7 |
 | `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, 4401f1c |
 | `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, 4401f1c |
-| `link_cluster` setup and hold, extracted, sign-off | not negative | setup met in both modes at every corner (worst +1.0 ps, func SS); hold -10.2 ps FF in func (161 line inputs), -67.4 ps SS in shift (3 `scan_in` paths into gated south flops; -227.9 ps on link_cluster_route_4) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
-| `link_cluster` mean insertion delay | about 300 ps | 784.8 ps SS, 455.3 ps FF on the extracted final layout (partition pins at 408 to 453 ps SS) | link_cluster_eco_1, 7b2ec1a |
-| Skew across a partition boundary | 30 ps | up to 70.9 ps on the extracted final layout of link_cluster_route_4 (56.3 ps after the tree); the own report reads 236.8 ps on link_cluster_eco_1, since it counts the reset stage that the ECO launches 180 ps early | link_cluster_route_4, link_cluster_cts_8, 8f8080e; link_cluster_eco_1, 7b2ec1a |
-| `link_cluster` detailed route | clean | 2 violations (M5 spacing between the south-edge pins of `link_clk`, `ring_clk` and `test_mode`); 170 on link_cluster_route_4, all at the mirrored partitions' west edge | link_cluster_eco_1, 7b2ec1a |
+| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -16.7 ps at SS in func (50 switch inputs into the south flops), met elsewhere; hold met in func at every corner; shift hold -80.9 ps SS, -36.2 ps TT, -13.9 ps FF (ring inputs) | link_cluster_signoff_5 on link_cluster_route_5, b07d446 |
+| `link_cluster` mean insertion delay | about 300 ps | 781.3 ps SS, 448.2 ps FF on the extracted final layout (partition pins at 409 to 466 ps SS) | link_cluster_route_5 (own clock report), b07d446 |
+| Skew across a partition boundary | 30 ps | up to 67.0 ps on the extracted final layout (own report, the reset stage that the ECO launches early left out) | link_cluster_route_5, b07d446 |
+| `link_cluster` detailed route | clean | 0 violations after 14 iterations (170 on link_cluster_route_4, 2 on link_cluster_eco_1) | link_cluster_route_5, b00e6ca |
 | `link_cluster` LVS | clean | clean: 0 shorts, 0 of 58,958 nets open, every port labelled (traced from the GDS; the kit has no LVS deck) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
-| `link_cluster` static drop | 2.0% | own check 1.26% VDD, 1.01% VSS at the partition pins (sign-off's check: `tool:` row, 39.0%) | link_cluster_eco_1, link_cluster_signoff_4, 7b2ec1a |
-| `link_cluster` power, workload at TT | (no limit) | 1,089.5 mW, each partition at its own run's 131.3 mW | link_cluster_signoff_4, 7b2ec1a |
+| `link_cluster` static drop | 2.0% | own check 1.26% VDD, 1.01% VSS at the partition pins (sign-off's check: `tool:` row, 39.0%) | link_cluster_route_5, link_cluster_signoff_5, b07d446 |
+| `link_cluster` power, workload at TT | (no limit) | 1,090.8 mW, each partition at its own run's 131.4 mW | link_cluster_signoff_5, b07d446 |
+| Flat timing of both levels, extracted, every mode and corner | not negative | func: setup -16.7 ps SS, hold -11.9 ps FF (`u_port6` line inputs); shift: hold -80.9 ps SS, -36.2 ps TT, -13.9 ps FF | link_cluster_flat_2 on link_cluster_route_5 and link_port_route_4, b07d446 |
 | SLVT share | at most 25% of cells | 0.3% partition (placement) | link_port_cts_2, 0f4885f |
 | Partition starting utilization | 52% | 52.9% placed | link_port_cts_2, 0f4885f |
 | Partition size | about 25,000 cells (estimate) | 47,037 synthesized, 54,295 final | link_port_signoff_2, link_port_route_2, 50a2bf6 |
@@ -107,51 +108,45 @@ Closed in this state:
   a `ring_clk` delay chain for shift and the re-hanging of late leaves
   took the skew across a partition boundary from 132 to 56 ps after the
   tree (70.9 ps on the extracted final layout of link_cluster_route_4);
-- the top with the current flow to its ECO (link_cluster_route_5): the
-  partition columns' chain ends run down the spine on buffers of their
-  own, and the global route has no overflow (903 in the trial
-  link_cluster_grt_9); the `ring_clk` delay chain is sized against the
-  bridge's `link_clk` registers at both corners (after the tree the
-  ring registers come 32.3 ps after them at SS and 35.8 ps before at FF); the ECO's shift session, timing the gated registers, ends
-  its resizer pass at the buffer limit and closes the endpoints left
-  with delay cells (78, 2, 2 and 1 in four rounds), from -212.7 ps to
-  +16.5 ps at SS and -9.0 ps at FF;
 - the top's ECO stage (`make eco-link_cluster`, part of the release):
-  on link_cluster_route_4 it repaired hold under the shift constraints
-  (188 cells), hung the last reset stage 179 ps early and repaired slew,
-  setup and hold under the flow's (708 buffers, 267 hold cells), cut the
-  spine's 49 VDD M6 straps back to 2.7 um from the mirrored partitions,
-  and routed the top in full: 2 router violations, against 170
-  (link_cluster_eco_1);
-- the top's final layout of link_cluster_eco_1, merged with the
-  partition's GDS; in its sign-off runs by group (link_cluster_signoff_4)
-  setup passes in both modes at all three corners, and size, structure,
-  equiv, crossings, placement, parasitics, corners, grid, macros,
-  clocks, sdc, constrained, exceptions, routing (no rule broken; the router's 2 are held to the LEF's
-  spacing), power (1,089.5 mW) and LVS (0 shorts, 0 opens) pass; the
-  reset synchronizers', ring bridge's and reset inputs' shift hold that
-  link_cluster_signoff_3 missed by up to 227.9 ps now passes, and the
-  project's top drop check reads 1.26% and 1.01% against 2%;
+  hold repair under the shift constraints, the reset stage's early
+  launch, and slew, setup and hold repair under the flow's, each closed
+  by an incremental global route, ahead of the only detailed route;
+- the top with the current flow to its final layout
+  (link_cluster_route_5, rebuilt by `make rebuild-link_cluster` on
+  link_port_route_4's final views): the partition columns' chain ends
+  run down the spine on buffers of their own, and the global route has
+  no overflow (903 in the trial link_cluster_grt_9); the `ring_clk`
+  delay chain is sized against the bridge's `link_clk` registers at
+  both corners; the ECO's shift session closes the endpoints that its
+  resizer leaves with delay cells (78, 2, 2 and 1 in four rounds); the
+  detailed route ended with no violation after 14 iterations (170 on
+  link_cluster_route_4); the final stage renames the 48 nets that
+  shared a name with their driving buffer, which had left them without
+  parasitics in the SPEF; the partition's GDS is merged;
+- its sign-off by groups (link_cluster_signoff_5): size, structure,
+  equiv, crossings, placement, parasitics, corners, grid, macros and
+  power (1,090.8 mW) pass, with the other parts listed below;
+- flat timing of both levels' extracted layouts in both modes and all
+  three corners (link_cluster_flat_2, `runs/link_cluster_flat_2.txt`):
+  func setup -16.7 ps at SS and hold -11.9 ps at FF, shift hold
+  -80.9 ps at SS; the partition's port budgets with the flat slack on
+  each side of the boundary are in its section 3;
+- the bus plan (`doc/bus_plan.rst`) generated from the final layout of
+  link_cluster_route_5: 10,296 partition pins traced, none untraced, bit
+  order holds;
 - the top's gate-level simulation: the bench arms the design's assertions
   once every partition is held in reset, and `signoff --only gatesim` on
-  the top passed 24 of 24;
-- flat timing of both levels' extracted layouts in both modes and all
-  three corners, last run on link_cluster_route_4 (before the ECO): in
-  func, setup -79.5 ps at SS and hold -42.3 ps at FF (line inputs of
-  `u_port6`); in shift, hold -227.9 ps at SS; not yet run on
-  link_cluster_eco_1 (see below); the partition's port budgets with the
-  flat slack on each side of the boundary are in
-  `runs/link_cluster_flat_1.txt` (link_cluster_route_3);
-- the bus plan (`doc/bus_plan.rst`) generated from the final layout of
-  link_cluster_eco_1: 10,296 partition pins traced, none untraced, bit
-  order holds;
+  the top passed 24 of 24 (an earlier run; not rerun on
+  link_cluster_route_5);
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
   simulation, bus plan (`doc/bus_plan.rst`), flat timing, the top
-  grid's static drop (`make check-top-drop`) and signal nets without a
-  wire (`make check-wires`, passing on link_port_route_4's detailed route
-  and failing with `WIRES_DAMAGE=1`), each shown failing once on a bad
-  input.
+  grid's static drop (`make check-top-drop`, 1.26% and 1.01% on
+  link_cluster_route_5) and signal nets without a wire (`make
+  check-wires`, passing on link_port_route_4's and link_cluster_route_5's
+  final databases and failing with `WIRES_DAMAGE=1`), each shown failing
+  once on a bad input.
 
 Open (`signoff/pending` lists the sign-off items):
 
@@ -163,66 +158,48 @@ Open (`signoff/pending` lists the sign-off items):
   a check of the whole die was not made. The fix, a new session for the
   second route, is not yet in the flow, since it rebuilds the partition
   and the top behind it. Why DRT-1231 stops on that flop is not known;
-- the top with the current flow (link_cluster_route_5, flow commit
-  b00e6ca, on link_port_route_4's views): the global route has no
-  overflow, and the ECO left setup -64.2 ps at SS (TNS -14,516 ps) and
-  hold -0.5 ps at SS and -1.0 ps at FF on global-route parasitics. The
-  setup misses are the west partitions' line inputs, whose nets carry no
-  top cell: the partition's final views give 333.2 ps of insertion,
-  27 ps less than the placed views the branch was set for, the branch's
-  delay step is one 153 ps buffer, and on the global route the west
-  column's pins come about 50 ps before the east column's. The shift
-  session's resizer spent 5,164 of its 6,245 hold buffers on one
-  endpoint without gain before the delay-cell rounds closed it; those
-  buffers stay in this layout. Its detailed route was still running when this state landed (9
-  violations after its eighth of nine iterations); sign-off,
-  flat timing and the bus plan were not run on it;
-
-- the top's hold on link_cluster_eco_1 (link_cluster_signoff_4): -10.2 ps
-  at FF in func on 161 line inputs, whose nets have no top cell, since at
-  FF the partitions' registers come 29 ps after the top's mean and at SS
-  1 ps before it (flat timing read these 33 ps worse than sign-off on
-  link_cluster_route_4: -42.3 ps); in shift -67.4 ps at SS, -54.4 ps at TT
-  and -53.2 ps at FF on `scan_in[10]`, `scan_in[9]` and `scan_in[8]` into
-  the SI pins of south flops behind their clock gates. The ECO's
-  shift-mode repair left those three alone; the sign-off help notes that
-  in OpenSTA a clock gate whose test enable is held at 1 passes no rising
-  edge, which leaves such registers untimed in the flow's timer while
-  sign-off times them. The ECO must time them another way before its
-  next round, which costs another full route;
-- DRC on link_cluster_eco_1: its sign-off part (6 cores) was still
-  running when this state landed, about 90 of some 700 windows checked
-  after 50 minutes; the last finished DRC run, on link_cluster_route_3,
-  broke 13 rules where that route ended with violations;
-- the top's electrical checks on link_cluster_eco_1: slew over 320 ps
-  on 30 pins at SS (421 on link_cluster_route_4), worst 375 ps, and 4,145
-  ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is set;
-- the top's clock plan: mean insertion 784.8 ps at SS on the extracted
-  layout (target about 300 ps), since each partition pin is reached about
-  430 ps from the clock port and the partition adds 357 ps; the boundary
-  skew was 70.9 ps against 30 ps on link_cluster_route_4, and the own
-  report, which counts the early reset stage, now reads 236.8 ps; one
-  port register is 56.2 ps (SS) and 66.9 ps (FF) off the mean against
-  47 ps (own clock report, link_cluster_eco_1);
+- the top's setup (link_cluster_signoff_5): -16.7 ps at SS in func on 50
+  switch inputs into the south flops (TNS -196 ps), each path behind the
+  hold cells that the tree stage's repair put at those flops;
+- the top's shift hold: -80.9 ps at SS, -36.2 ps at TT and -13.9 ps at
+  FF on the ring inputs into `u_ring_bridge` (136 endpoints at SS). The
+  inputs count from the `link_clk` registers' mean, which the extracted
+  tree puts 118.6 ps earlier at SS than the global-route estimate on
+  which the ECO repaired shift hold, while the ring registers behind
+  their 26 delay buffers did not move. Func hold is met at every corner
+  in sign-off, but flat timing reads -11.9 ps at FF on the line inputs
+  of `u_port6`, whose registers come 36.5 ps after the top's mean there;
+- the top's electrical checks: slew over 320 ps on 325 pins at SS (33 at
+  TT, 10 at FF), worst 445 ps at a placement buffer that an INVx2 feeds
+  over a long spine net (30 pins on link_cluster_eco_1); the ECO's slew
+  repair judged its nets on the global route's parasitics; and 4,143
+  ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is
+  set;
+- DRC of link_cluster_route_5: the command clips 756 windows and checked
+  about three a minute on 4 cores, so its run could not end before this
+  state landed; the last finished DRC run, on link_cluster_route_3, broke
+  13 rules where that route ended with violations;
+- the top's clock plan: mean insertion 781.3 ps at SS on the extracted
+  layout (target about 300 ps), since each partition pin is reached
+  about 410 to 466 ps from the clock port and the partition adds
+  333 ps; the largest skew across a partition boundary is 67.0 ps against
+  30 ps (own report, the early reset stage left out);
 - the top's static drop in sign-off: `tool:` the check gives each
   partition's current to one node at its centre on M1 and reads 39.0%
-  (VDD) and 35.0% (VSS) there on link_cluster_eco_1, as before. The
-  project's `make check-top-drop` stands in and passes on that layout
-  (1.26% VDD, 1.01% VSS against 2%, with the partition's own 0.63% to
-  add);
-- flat timing was not run on link_cluster_eco_1: the sign-off run ended
-  too close to the landing for its 45 minutes. The latest flat figures
-  are those of link_cluster_route_4;
-- the spine's VDD M6 straps are now cut back from the mirrored
-  partitions in the floorplan (`post_pdn.tcl`, 49 strap ends), where
-  link_cluster_eco_1 cut them on the routed database; the first detailed
-  route with that floorplan (link_cluster_route_5) had not ended when
-  this state landed;
+  (VDD) and 35.0% (VSS) on link_cluster_route_5, as on the two layouts
+  before it. The project's `make check-top-drop` stands in and passes on
+  that layout (1.26% VDD, 1.01% VSS against 2%, with the partition's
+  own 0.63% to add);
+- the shift session's resizer spent 5,164 of its 6,245 hold buffers on
+  one endpoint without gain before the delay-cell rounds closed it;
+  those buffers stay in link_cluster_route_5;
+- the final stage's check that no net still shares an instance's name
+  was not seen failing on a bad input;
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
-- CI takes 30 to 50 minutes (44 for commit b6ba5ff from a clean clone,
-  beside the top's final stage and sign-off), over the 20-minute aim.
+- CI takes 30 to 55 minutes (51 for commit 7288d53 from a clean clone,
+  beside the top's detailed route), over the 20-minute aim.
 
 ## Building and testing
 
