@@ -249,7 +249,93 @@ database (64,042 signal nets, none without a wire), and ``make
 bus-plan`` traced its 10,296 partition pins with the bit order holding
 (``doc/bus_plan.rst``). Picture: ``runs/link_cluster_route.png``.
 
-@@SIGNOFF@@
+8 Sign-off (link_cluster_signoff_5)
+===================================
+
+``signoff run signoff/link_cluster.toml`` (sign-off 1.6d) ran on the
+final layout of section 7 in four parts, each with its own output
+folder, started together: the timing, layout and logic groups
+(``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,
+parasitics,routing,antenna,placement,macros,grid,size,structure,
+crossings,equiv``, 5 cores, 67 minutes, SIGNOFF FAIL for slack only,
+since setup had no pending row yet), ``--only power,ir`` (2 cores, 34 minutes) and
+then ``--only lvs`` (3 cores, 20 minutes), and ``--only drc`` (4 cores). Flat timing
+(section 9) ran beside them. The pending file was the one of
+link_cluster_signoff_4, so its rows named link_cluster_eco_1's figures;
+they are rewritten for this layout. Lock, design, bench, coverage,
+mutants, gatesim, rtl and the project checks were not part of this run
+(CI runs the first five).
+
+=============  =======  ==========================================================
+Check          Result   Figure
+=============  =======  ==========================================================
+size           pass     2 items
+structure      pass     6 items
+equiv          pass     6 items
+crossings      pass     6 items
+placement      pass     4 items
+parasitics     pass     3 items
+corners        pass     11 items
+grid           pass     7 items
+macros         pass     7 items
+routing        pass     6 items
+antenna        n.a.     the kit has no antenna rules
+slack          fail     setup -16.7 ps func SS (not pending); shift hold below
+electrical     open     slew 325 pins at SS (worst 445 ps), 33 at TT, 10 at FF;
+                        4,143 ports without a buffer
+power          pass     1,090.8 mW
+ir             open     ``tool:`` row: 39.0% VDD, 35.0% VSS
+lvs            pass     0 shorts, 0 of 64,065 nets open, 8,522 ports labelled
+clocks         pass     13 items
+sdc            pass     21 items
+constrained    pass     19 items
+exceptions     pass     3 items
+drc            running  @@DRCWIN@@ of 756 windows checked when this state landed
+=============  =======  ==========================================================
+
+Worst slack by mode and corner (ps), partitions through their views:
+
+======  ======  =========  =========  ============================
+Mode    Corner  setup      hold       eco_1 (setup / hold)
+======  ======  =========  =========  ============================
+func    SS      -16.7      met        +1.0 / +13.3
+func    TT      met        met        +151.4 / +13.2
+func    FF      met        met        +231.8 / -10.2
+shift   SS      met        -80.9      +5959.5 / -67.4
+shift   TT      met        -36.2      +6214.8 / -54.4
+shift   FF      met        -13.9      +6367.8 / -53.2
+======  ======  =========  =========  ============================
+
+The setup misses are 50 endpoints, 196 ps in all: 33 switch inputs into
+the south flops (``sw0_tx_data[136]`` into
+``u_south0.u_tx.beat_data_out[136]`` first: the input counts 470 ps from
+a reference register at 833.6 ps, and the path carries four HB2xp67
+hold cells, 310 ps, of the flow's hold repair) and 17 line inputs of the
+west partitions ``u_port2`` and ``u_port3`` (``line3_rx_data[79]``
+first), whose registers come 47.6 and 54.2 ps before the top's mean at
+SS (section 9). The shift hold misses are 136 endpoints at SS, all at
+``ring_clk`` registers: 98 from the ring inputs (``ring_in_frame[53]``
+into ``u_ring_bridge.response_tag`` first), 36 from the bridge's own
+``link_clk`` registers (``answer_*``, ``acknowledge``), one from
+``ring_rst_n`` into the ring reset synchronizer and one from
+``scan_in[11]`` into the ring chain's first flop. The worst input's
+minimum delay counts from a reference register at 732.0 ps, while the
+ring registers clock at 1,036.6 ps behind the chain of 26 delay
+buffers; the three hold cells that the ECO's shift session put on that
+path were sized on the global route's tree, 118.6 ps slower at SS than
+the extracted one, and the chain was sized against the bridge's
+``link_clk`` registers on placement estimates. The line inputs'
+func hold, which missed by 10.2 ps at FF on link_cluster_eco_1, now
+passes, and the three ``scan_in`` paths into gated south flops that
+missed shift hold there no longer appear among the worst.
+
+The slew misses are mostly the inputs of placement buffers fed by INVx2
+drivers over long spine nets (``place18967/A``, 445 ps, fed through
+``tx4_a_data[175]``), which the ECO's slew repair judged on the global
+route's parasitics. The project's drop check (``make check-top-drop``
+on the power part's report) passes: 1.26% VDD at u_port1 and 1.01% VSS
+at u_port7, against 2%; the command's own check still places each
+partition's current on one node and reads 39.0% and 35.0%.
 
 9 Flat timing (link_cluster_flat_2)
 ===================================
@@ -290,10 +376,10 @@ excerpt gives the partition's budgets with the flat slack on each side.
   needs the ECO's shift repair on parasitics nearer the extracted ones
   (or a margin sized from this run), or a scripted hold ECO on the
   routed database for the ring inputs (136 endpoints at SS).
-- Setup on the switch inputs into the south flops (-16.7 ps at SS, 50
-  endpoints): each path carries the tree stage's hold cells; with FF
-  hold met there by +1.9 ps or more on the final database, a routed ECO
-  can swap one hold cell of each for a shorter one.
+- Setup on the switch inputs into the south flops (-16.7 ps at SS, 33
+  of the 50 endpoints): each path carries hold cells of the flow's hold
+  repair; a routed ECO can swap one hold cell of each for a shorter one
+  where FF hold leaves room (not yet read path by path).
 - Slew: 325 pins over 320 ps at SS, mostly placement buffers that an
   INVx2 feeds over a long spine net; a routed ECO that sizes those
   drivers, then routes them again, would take them.

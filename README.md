@@ -28,8 +28,8 @@ The top was rebuilt with the current flow on that partition's final
 views and taken to its final layout (link_cluster_route_5, flow commit
 b00e6ca to the detailed route, b07d446 for the final stage): the
 global route has no overflow, the detailed route ended with no
-violation, and the extracted layout misses setup by 16.7 ps at SS (50
-switch inputs) and shift hold by 80.9 ps at SS (ring inputs), with 325
+violation, and the extracted layout misses setup by 16.7 ps at SS (33
+switch inputs and 17 line inputs of `u_port2` and `u_port3`) and shift hold by 80.9 ps at SS (into the ring registers), with 325
 pins over the slew limit. Its sign-off ran by groups
 (link_cluster_signoff_5); DRC did not finish before this state landed.
 Flat timing across both levels reads the same misses, and -11.9 ps of
@@ -61,11 +61,11 @@ results.
 | `link_port` DRC, LVS, routing | clean | sign-off clean (DRC on 65 of 322 windows); the ECO's router reported 320 violations of its own rules, which are its first round's markers counted again, with none of the stored wires against VDD or VSS there | link_port_signoff_5, 4401f1c; link_port_route_4 section 7 |
 | `link_port` power, workload at TT | (no limit) | 131.4 mW | link_port_signoff_5, 4401f1c |
 | `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_5, 4401f1c |
-| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -16.7 ps at SS in func (50 switch inputs into the south flops), met elsewhere; hold met in func at every corner; shift hold -80.9 ps SS, -36.2 ps TT, -13.9 ps FF (ring inputs) | link_cluster_signoff_5 on link_cluster_route_5, b07d446 |
+| `link_cluster` setup and hold, extracted, sign-off | not negative | setup -16.7 ps at SS in func (50 endpoints: 33 switch inputs into the south flops, 17 line inputs of `u_port2` and `u_port3`), met elsewhere; hold met in func at every corner; shift hold -80.9 ps SS, -36.2 ps TT, -13.9 ps FF (into the ring registers) | link_cluster_signoff_5 on link_cluster_route_5, b07d446 |
 | `link_cluster` mean insertion delay | about 300 ps | 781.3 ps SS, 448.2 ps FF on the extracted final layout (partition pins at 409 to 466 ps SS) | link_cluster_route_5 (own clock report), b07d446 |
 | Skew across a partition boundary | 30 ps | up to 67.0 ps on the extracted final layout (own report, the reset stage that the ECO launches early left out) | link_cluster_route_5, b07d446 |
 | `link_cluster` detailed route | clean | 0 violations after 14 iterations (170 on link_cluster_route_4, 2 on link_cluster_eco_1) | link_cluster_route_5, b00e6ca |
-| `link_cluster` LVS | clean | clean: 0 shorts, 0 of 58,958 nets open, every port labelled (traced from the GDS; the kit has no LVS deck) | link_cluster_signoff_4 on link_cluster_eco_1, 7b2ec1a |
+| `link_cluster` LVS | clean | clean: 0 shorts, 0 of 64,065 nets open, 0 of 8,522 ports without their label (traced from the GDS; the kit has no LVS deck) | link_cluster_signoff_5 on link_cluster_route_5, b07d446 |
 | `link_cluster` static drop | 2.0% | own check 1.26% VDD, 1.01% VSS at the partition pins (sign-off's check: `tool:` row, 39.0%) | link_cluster_route_5, link_cluster_signoff_5, b07d446 |
 | `link_cluster` power, workload at TT | (no limit) | 1,090.8 mW, each partition at its own run's 131.4 mW | link_cluster_signoff_5, b07d446 |
 | Flat timing of both levels, extracted, every mode and corner | not negative | func: setup -16.7 ps SS, hold -11.9 ps FF (`u_port6` line inputs); shift: hold -80.9 ps SS, -36.2 ps TT, -13.9 ps FF | link_cluster_flat_2 on link_cluster_route_5 and link_port_route_4, b07d446 |
@@ -125,8 +125,9 @@ Closed in this state:
   shared a name with their driving buffer, which had left them without
   parasitics in the SPEF; the partition's GDS is merged;
 - its sign-off by groups (link_cluster_signoff_5): size, structure,
-  equiv, crossings, placement, parasitics, corners, grid, macros and
-  power (1,090.8 mW) pass, with the other parts listed below;
+  equiv, crossings, placement, parasitics, corners, grid, macros,
+  routing, power (1,090.8 mW) and LVS (0 shorts, 0 of 64,065 nets open)
+  pass, with the other parts listed below;
 - flat timing of both levels' extracted layouts in both modes and all
   three corners (link_cluster_flat_2, `runs/link_cluster_flat_2.txt`):
   func setup -16.7 ps at SS and hold -11.9 ps at FF, shift hold
@@ -159,11 +160,15 @@ Open (`signoff/pending` lists the sign-off items):
   second route, is not yet in the flow, since it rebuilds the partition
   and the top behind it. Why DRT-1231 stops on that flop is not known;
 - the top's setup (link_cluster_signoff_5): -16.7 ps at SS in func on 50
-  switch inputs into the south flops (TNS -196 ps), each path behind the
-  hold cells that the tree stage's repair put at those flops;
+  endpoints (TNS -196 ps): 33 switch inputs into the south flops, each
+  path behind the hold cells of the flow's hold repair, and 17 line
+  inputs of the west partitions `u_port2` and `u_port3`, whose registers
+  come 47.6 and 54.2 ps before the top's mean at SS;
 - the top's shift hold: -80.9 ps at SS, -36.2 ps at TT and -13.9 ps at
-  FF on the ring inputs into `u_ring_bridge` (136 endpoints at SS). The
-  inputs count from the `link_clk` registers' mean, which the extracted
+  FF into the `ring_clk` registers (136 endpoints at SS: 98 from the ring
+  inputs, 36 from the bridge's own `link_clk` registers, one each from
+  `ring_rst_n` and `scan_in[11]`). The ring inputs count from the
+  `link_clk` registers' mean, which the extracted
   tree puts 118.6 ps earlier at SS than the global-route estimate on
   which the ECO repaired shift hold, while the ring registers behind
   their 26 delay buffers did not move. Func hold is met at every corner
