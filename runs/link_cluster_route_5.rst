@@ -262,8 +262,9 @@ since setup had no pending row yet), ``--only power,ir`` (2 cores, 34 minutes) a
 then ``--only lvs`` (3 cores, 20 minutes), and ``--only drc`` (4 cores). Flat timing
 (section 9) ran beside them. The pending file was the one of
 link_cluster_signoff_4, so its rows named link_cluster_eco_1's figures;
-they are rewritten for this layout. Lock, design, bench, coverage,
-mutants, gatesim, rtl and the project checks were not part of this run
+they are rewritten for this layout. ``--only gatesim`` (4 cores, 5
+minutes) ran once the rest had ended. Lock, design, bench, coverage,
+mutants, rtl and the project checks were not part of this run
 (CI runs the first five).
 
 =============  =======  ==========================================================
@@ -286,11 +287,13 @@ electrical     open     slew 325 pins at SS (worst 445 ps), 33 at TT, 10 at FF;
 power          pass     1,090.8 mW
 ir             open     ``tool:`` row: 39.0% VDD, 35.0% VSS
 lvs            pass     0 shorts, 0 of 64,065 nets open, 8,522 ports labelled
+gatesim        pass     24 of 24 (a part of its own, after the rest, 4 cores)
 clocks         pass     13 items
 sdc            pass     21 items
 constrained    pass     19 items
 exceptions     pass     3 items
-drc            running  @@DRCWIN@@ of 756 windows checked when this state landed
+drc            running  204 of 756 windows checked 80 minutes in;
+                        still running when this state landed
 =============  =======  ==========================================================
 
 Worst slack by mode and corner (ps), partitions through their views:

@@ -126,7 +126,8 @@ Closed in this state:
   parasitics in the SPEF; the partition's GDS is merged;
 - its sign-off by groups (link_cluster_signoff_5): size, structure,
   equiv, crossings, placement, parasitics, corners, grid, macros,
-  routing, power (1,090.8 mW) and LVS (0 shorts, 0 of 64,065 nets open)
+  clocks, sdc, constrained, exceptions, gatesim (24 of 24), routing,
+  power (1,090.8 mW) and LVS (0 shorts, 0 of 64,065 nets open)
   pass, with the other parts listed below;
 - flat timing of both levels' extracted layouts in both modes and all
   three corners (link_cluster_flat_2, `runs/link_cluster_flat_2.txt`):
@@ -138,8 +139,8 @@ Closed in this state:
   order holds;
 - the top's gate-level simulation: the bench arms the design's assertions
   once every partition is held in reset, and `signoff --only gatesim` on
-  the top passed 24 of 24 (an earlier run; not rerun on
-  link_cluster_route_5);
+  link_cluster_route_5 passed 24 of 24 (link_cluster_signoff_5, a part
+  of its own);
 - own checks: four-state reset simulation, register-stage count of every
   switch-link bit, SLVT share, floorplan and scan targets, scan shift
   simulation, bus plan (`doc/bus_plan.rst`), flat timing, the top
@@ -180,9 +181,9 @@ Open (`signoff/pending` lists the sign-off items):
   repair judged its nets on the global route's parasitics; and 4,143
   ports that meet logic without a buffer, since `DONT_BUFFER_PORTS` is
   set;
-- DRC of link_cluster_route_5: the command clips 756 windows and checked
-  about three a minute on 4 cores, so its run could not end before this
-  state landed; the last finished DRC run, on link_cluster_route_3, broke
+- DRC of link_cluster_route_5: the command clips 756 windows and had
+  checked 204 of them 80 minutes in (4 cores), so its run could not end
+  before this state landed; the last finished DRC run, on link_cluster_route_3, broke
   13 rules where that route ended with violations;
 - the top's clock plan: mean insertion 781.3 ps at SS on the extracted
   layout (target about 300 ps), since each partition pin is reached
@@ -203,8 +204,9 @@ Open (`signoff/pending` lists the sign-off items):
 - eight drawn mutants survive in the mutants check, which passes its bars
   (CI of commit 3d319bd); run record bench_mutants_1 discusses the
   survivors of its own run;
-- CI takes 30 to 55 minutes (51 for commit 7288d53 from a clean clone,
-  beside the top's detailed route), over the 20-minute aim.
+- CI takes 30 to 55 minutes from a clean clone (51 for commit 7288d53
+  beside the top's detailed route, 38 for db543fb beside its DRC), over
+  the 20-minute aim.
 
 ## Building and testing
 
