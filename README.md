@@ -29,8 +29,9 @@ views and taken to its final layout (link_cluster_route_5, flow commit
 b00e6ca to the detailed route, b07d446 for the final stage): the
 global route has no overflow, the detailed route ended with no
 violation, and the extracted layout misses setup by 16.7 ps at SS (33
-switch inputs and 17 line inputs of `u_port2` and `u_port3`) and shift hold by 80.9 ps at SS (into the ring registers), with 325
-pins over the slew limit. Its sign-off ran by groups
+switch inputs and 17 line inputs of `u_port2` and `u_port3`) and shift
+hold by 80.9 ps at SS (into the ring registers), with 325 pins over the
+slew limit. Its sign-off ran by groups
 (link_cluster_signoff_5); DRC did not finish before this state landed.
 Flat timing across both levels reads the same misses, and -11.9 ps of
 func hold at FF on `u_port6`'s line inputs (link_cluster_flat_2).
