@@ -32,9 +32,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 set switch_inputs  [get_ports {sw_tx_valid sw_tx_lane* sw_tx_data* sw_rx_ready sw_rx_credit_*}]
 set switch_outputs [get_ports {sw_tx_ready sw_tx_credit_* sw_rx_valid sw_rx_lane* sw_rx_data*}]
-set line_inputs    [get_ports {line_tx_ready line_rx_*}]
+set line_inputs    [get_ports line_rx_*]
+set line_ready     [get_ports line_tx_ready]
 set line_outputs   [get_ports {line_tx_valid line_tx_start line_tx_data*}]
-set ring_inputs    [get_ports {ring_up_in_* ring_down_in_*}]
+set ring_up_inputs [get_ports ring_up_in_*]
+set ring_dn_inputs [get_ports ring_down_in_*]
 set ring_outputs   [get_ports {ring_up_out_* ring_down_out_*}]
 set reset_input    [get_ports port_rst_n]
 set scan_input     [get_ports scan_in*]
@@ -59,34 +61,28 @@ set_load 4.0  $scan_output
 source /opt/signoff/sdc.tcl
 set link_reference [at_mean_arrival link_clk]
 
+# Budgets as rebalanced once from flat timing (specification, section
+# 11.5); the first budgets are in section 11.4
+
 # Switch links, station in the spine
 set_input_delay  {*}$link_reference -max 620 $switch_inputs
 set_input_delay  {*}$link_reference -min 0   $switch_inputs
 set_output_delay {*}$link_reference -max 620 $switch_outputs
-set_output_delay {*}$link_reference -min 0   $switch_outputs
+set_output_delay {*}$link_reference -min -10 $switch_outputs
 
-# Line links, FEC sublayer beyond the cluster edge. The line inputs run
-# from the top's ports to the partition's pins with no top cell between,
-# and at the top they are timed against the top's mean arrival, which at
-# FF is 29 ps ahead of the partition's registers (link_cluster_eco_1);
-# flat timing read their hold 33 ps worse than sign-off did. The flow
-# therefore repairs their hold 45 ps early, a margin of the flow only:
-# sign-off holds the partition to the specification's budget of 0.
-set_input_delay  {*}$link_reference -max 470 $line_inputs
-set_input_delay  {*}$link_reference -min -45 $line_inputs
+# Line links, FEC sublayer beyond the cluster edge
+set_input_delay  {*}$link_reference -max 500 $line_inputs
+set_input_delay  {*}$link_reference -min -70 $line_inputs
+set_input_delay  {*}$link_reference -max 480 $line_ready
+set_input_delay  {*}$link_reference -min -45 $line_ready
 set_output_delay {*}$link_reference -max 470 $line_outputs
-set_output_delay {*}$link_reference -min 0   $line_outputs
-
-# line_tx_ready enables every register of the transmit output, and the
-# hold repair under the margin above delays its whole fan-out tree:
-# link_port_signoff_4 read -0.7 ps of setup at SS from it into the
-# transmit data registers. The flow times it 10 ps late, a margin of
-# the flow only.
-set_input_delay  {*}$link_reference -max 480 [get_ports line_tx_ready]
+set_output_delay {*}$link_reference -min -5  $line_outputs
 
 # Register ring, neighbour partition or spine
-set_input_delay  {*}$link_reference -max 390 $ring_inputs
-set_input_delay  {*}$link_reference -min 0   $ring_inputs
+set_input_delay  {*}$link_reference -max 570 $ring_up_inputs
+set_input_delay  {*}$link_reference -min 0   $ring_up_inputs
+set_input_delay  {*}$link_reference -max 390 $ring_dn_inputs
+set_input_delay  {*}$link_reference -min 0   $ring_dn_inputs
 set_output_delay {*}$link_reference -max 620 $ring_outputs
 set_output_delay {*}$link_reference -min 0   $ring_outputs
 

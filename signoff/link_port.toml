@@ -38,27 +38,48 @@ sdc  = ["constraints/link_port.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
+# Budgets as rebalanced once from flat timing (specification, section
+# 11.5); the first budgets are in section 11.4
+
 # Switch links, station in the spine
 [[timing.port]]
 name      = ["sw_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.62]
-output_ns = [0.0, 0.62]
+output_ns = [-0.010, 0.62]
 load_ff   = 10.0
 
 # Line links, cluster edge through the channel
 [[timing.port]]
-name      = ["line_*"]
+name      = ["line_rx_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns  = [-0.070, 0.50]
+
+[[timing.port]]
+name      = ["line_tx_ready"]
+modes     = ["func"]
+input_ns  = [-0.045, 0.48]
+
+[[timing.port]]
+name      = ["line_tx_valid", "line_tx_start", "line_tx_data*"]
+modes     = ["func"]
+output_ns = [-0.005, 0.47]
 load_ff   = 4.0
 
 # Register ring and scan chain ends, neighbour partition or spine
 [[timing.port]]
-name      = ["ring_*", "scan_in*", "scan_out*"]
+name      = ["ring_up_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.57]
+
+[[timing.port]]
+name      = ["ring_down_in_*", "scan_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.39]
+
+[[timing.port]]
+name      = ["ring_up_out_*", "ring_down_out_*", "scan_out*"]
+modes     = ["func"]
 output_ns = [0.0, 0.62]
 load_ff   = 4.0
 

@@ -105,7 +105,10 @@ export SCAN_BAND_HEIGHT          = 2.16
 export SCAN_PORT_BUFFER          = BUFx2_ASAP7_75t_R
 export SCAN_END_AVOID            = *.stage1*
 
-export CTS_BUF_LIST              = BUFx12_ASAP7_75t_R
+# SLVT clock buffers: on link_port_route_4's routed layout the same
+# buffers swapped to SLVT took the insertion from 333.7 to 230.0 ps at SS
+# (link_cluster_cts_study), which the top's tree then need not match
+export CTS_BUF_LIST              = BUFx12_ASAP7_75t_SL
 export CTS_PORT_LATE_LIMIT       = 32
 export CTS_PORT_EARLY_FLOOR      = 5
 export SKIP_CTS_REPAIR_TIMING    = 1

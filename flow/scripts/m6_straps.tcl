@@ -18,6 +18,22 @@ set pitch   [$layer getPitch]
 set width   [$layer getWidth]
 set offset  [ord::microns_to_dbu 0.016]
 set spacing [ord::microns_to_dbu $::env(M6_STRAP_PITCH)]
+
+# The cut's M5 enclosure stands past the 32 nm strap above and below, so
+# a cut goes only where that enclosure lies inside the M5 strap. A cut at
+# the strap's very end leaves a notch in the merged M5, which the deck
+# reads as a bend (M5.AUX.3, link_cluster_drc_5).
+set enclosure_low  0
+set enclosure_high 0
+foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
+        set enclosure_low  [expr {min($enclosure_low,  [$box yMin])}]
+        set enclosure_high [expr {max($enclosure_high, [$box yMax])}]
+    }
+}
+if {$enclosure_high <= 0} {
+    utl::error FLW 932 "VIA56 has no M5 enclosure"
+}
 if {$spacing % (3 * $pitch) != 0} {
     utl::error FLW 931 "M6_STRAP_PITCH must be a whole number of track triplets"
 }
@@ -55,7 +71,7 @@ foreach net_name {VDD VSS} {
         odb::dbSBox_create $swire $layer [$core xMin] $y_low [$core xMax] $y_high STRIPE
         foreach column $columns {
             lassign $column x low high
-            if {$y_low >= $low && $y_high <= $high} {
+            if {$y + $enclosure_low >= $low && $y + $enclosure_high <= $high} {
                 odb::dbSBox_create $swire $via $x $y STRIPE
             }
         }
