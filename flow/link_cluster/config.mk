@@ -95,6 +95,15 @@ export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Long spine nets were repaired against the full slew limit on placement
+# estimates, and 325 pins came out over it on the extracted layout (worst
+# 445 ps, a placement buffer that an INVx2 fed over a spine net,
+# link_cluster_signoff_5). The repairs at placement and at the global
+# route keep a fifth of the limits in hand, so that such nets are
+# repeated from the start.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
+
 # Line pins face their partition pins across the core margin, and switch
 # pins their south-boundary flops, so port buffers would only add delay
 # (about 70 ps on a line input).
@@ -132,11 +141,15 @@ export SCAN_END_AVOID    = *.stage1*
 
 # The builder makes the register tree. The partition branch and the
 # delay that puts the registers a partition insertion later are added
-# after it (cts_repair.tcl), ahead of timing repair.
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_R
-export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_R
+# after it (cts_repair.tcl), ahead of timing repair. Of the 781 ps mean
+# insertion of link_cluster_route_5 most was cell delay: the tree is
+# built of SLVT buffers, with BUFx16f on the trunk and the partition
+# branch and 150 um between trunk buffers (link_cluster_cts_study: 901.7
+# to 652.9 ps at SS on the global route, boundary skew 118.1 to 51.0 ps).
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-export CLOCK_TRUNK_STEP  = 90.0
+export CLOCK_TRUNK_STEP  = 150.0
 export CLOCK_DELAY_STEP  = 34.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(ROOT)/flow/link_cluster/cts_repair.tcl

@@ -27,6 +27,16 @@ proc clock_net {name} {
     return $net
 }
 
+# Trunk and partition branch nets run up to about 150 um between
+# buffers. They get double spacing, so that a neighbour's coupling does
+# not move the arrival at either side of a boundary.
+create_ndr -name clock_trunk -spacing {*2}
+proc trunk_net {name} {
+    set net [clock_net $name]
+    assign_ndr -ndr clock_trunk -net $name
+    return $net
+}
+
 # ----------------------------------------------------------------------
 # Late leaves of the register tree
 # ----------------------------------------------------------------------
@@ -203,7 +213,7 @@ dict for {bank flops} $banks {
     for {set level 0} {$level <= $levels + 1} {incr level} {
         set name [string map {. _} $bank]
         set at   [expr {$level == 0 ? [list $gate_x $gate_y] : [list $x $y]}]
-        set inst [place_buffer clock_free_${name}_$level $::env(CLOCK_TRUNK_BUFFER) {*}$at]
+        set inst [place_buffer clock_free_${name}_$level $::env(CTS_BUF_LIST) {*}$at]
         set net  [clock_net clock_free_${name}_net_$level]
         [$inst findITerm A] connect $tail
         [$inst findITerm Y] connect $net
@@ -351,12 +361,20 @@ set trunk_master $::env(CLOCK_TRUNK_BUFFER)
 set port_x  [[[$block findBTerm link_clk] getBBox] xMin]
 set port_y  [[[$block findBTerm link_clk] getBBox] yMin]
 set stages  [expr {int(ceil(($centre_y - $port_y) / double([ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)])))}]
+
+# A buffer at the port takes the outside driver's load off the first
+# trunk wire (20.9 ps of port drive at SS on link_cluster_route_5)
 set driving $port_net
+set inst [place_buffer clock_trunk_0 $trunk_master $port_x [expr {$port_y + [ord::microns_to_dbu 2.0]}]]
+set net  [trunk_net clock_trunk_net_0]
+[$inst findITerm A] connect $driving
+[$inst findITerm Y] connect $net
+set driving $net
 for {set stage 1} {$stage <= $stages} {incr stage} {
     set y    [expr {$port_y + ($centre_y - $port_y) * $stage / $stages}]
     set x    [expr {$port_x + ($centre_x - $port_x) * $stage / $stages}]
     set inst [place_buffer clock_trunk_$stage $trunk_master $x $y]
-    set net  [clock_net clock_trunk_net_$stage]
+    set net  [trunk_net clock_trunk_net_$stage]
     [$inst findITerm A] connect $driving
     [$inst findITerm Y] connect $net
     set driving $net
@@ -366,7 +384,7 @@ set split_net $driving
 # The register trees' roots stand below the centre, so one buffer at the
 # centre drives them
 set inst [place_buffer clock_register_root $trunk_master $centre_x $centre_y]
-set net  [clock_net clock_register_root_net]
+set net  [trunk_net clock_register_root_net]
 [$inst findITerm A] connect $split_net
 [$inst findITerm Y] connect $net
 foreach iterm $tree_loads { $iterm connect $net }
@@ -385,22 +403,34 @@ foreach half {0 1} {
     set low  [lindex $rows [expr {2 * $half}]]
     set high [lindex $rows [expr {2 * $half + 1}]]
     set inst [place_buffer clock_partition_half_$half $trunk_master $centre_x [expr {($low + $high) / 2}]]
-    set half_net [clock_net clock_partition_half_net_$half]
+    set half_net [trunk_net clock_partition_half_net_$half]
     [$inst findITerm A] connect $split_net
     lappend branch_loads [$inst findITerm A]
     [$inst findITerm Y] connect $half_net
     foreach row [list $low $high] {
         set number [lsearch $rows $row]
         set inst [place_buffer clock_partition_row_$number $trunk_master $centre_x $row]
-        set row_net [clock_net clock_partition_row_net_$number]
+        set row_net [trunk_net clock_partition_row_net_$number]
         [$inst findITerm A] connect $half_net
         [$inst findITerm Y] connect $row_net
+        # Each partition pin gets a buffer of its own beside it, 2 um
+        # into the spine, so that the row's long wires end at a gate
+        # and the pin sees a short wire from a strong driver
         foreach pin $pins {
-            if {[lindex $pin 1] == $row} { [lindex $pin 2] connect $row_net }
+            lassign $pin pin_x pin_y iterm
+            if {$pin_y != $row} continue
+            set side  [expr {$pin_x < $centre_x ? 1 : -1}]
+            set name  [[$iterm getInst] getName]
+            set inst  [place_buffer clock_partition_pin_$name $trunk_master \
+                [expr {$pin_x + $side * [ord::microns_to_dbu 2.0]}] $pin_y]
+            set pin_net [trunk_net clock_partition_pin_net_$name]
+            [$inst findITerm A] connect $row_net
+            [$inst findITerm Y] connect $pin_net
+            $iterm connect $pin_net
         }
     }
 }
-utl::info FLW 1072 [format "Trunk of %d buffers to (%.1f, %.1f) um, then 2 half and 4 row buffers to the partitions" \
+utl::info FLW 1072 [format "Trunk of a port buffer and %d buffers to (%.1f, %.1f) um, then 2 half, 4 row and 8 pin buffers to the partitions" \
     $stages [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
 # ----------------------------------------------------------------------
@@ -456,9 +486,12 @@ proc delay_chain {loads length} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
+    # The chain's last buffer is the trunk's, since a delay buffer drove
+    # the register roots or the branch slowly and with a long slew
     set tail $split_net
     for {set index 1} {$index <= $length} {incr index} {
-        set inst [place_buffer clock_delay_$index $::env(CLOCK_DELAY_BUFFER) $centre_x $centre_y]
+        set master [expr {$index == $length ? $::env(CLOCK_TRUNK_BUFFER) : $::env(CLOCK_DELAY_BUFFER)}]
+        set inst [place_buffer clock_delay_$index $master $centre_x $centre_y]
         set net  [clock_net clock_delay_net_$index]
         [$inst findITerm A] connect $tail
         [$inst findITerm Y] connect $net
@@ -485,9 +518,13 @@ set stage_delay 0.0
 set delayed [expr {$needed > 0 ? "registers" : "partitions"}]
 set loads   [expr {$needed > 0 ? $root_loads : $branch_loads}]
 set sign    [expr {$needed > 0 ? 1 : -1}]
+# The first buffer is the trunk's, so the step of a delay buffer is
+# read between chains of one and two
 set result  [delay_chain $loads 1]
-set stage_delay [expr {max(1.0, abs($needed - [offset $result slow]))}]
-set length  [expr {max(1, int(round(abs($needed) / $stage_delay)))}]
+set first   [offset $result slow]
+set result  [delay_chain $loads 2]
+set stage_delay [expr {max(1.0, abs($first - [offset $result slow]))}]
+set length  [expr {max(1, 1 + int(round(abs($first) / $stage_delay)))}]
 set result  [delay_chain $loads $length]
 set needed  [offset $result slow]
 while {$length > 0} {
