@@ -70,3 +70,11 @@ set_input_delay  {*}$scan_reference -max 5100 $test_inputs
 set_input_delay  {*}$scan_reference -min 0    $test_inputs
 set_output_delay {*}$scan_reference -max 5100 [all_outputs]
 set_output_delay {*}$scan_reference -min 0    [all_outputs]
+
+# Both levels shift on the functional tree, so the line and switch ports
+# take the hold budgets as rebalanced from flat timing (specification,
+# section 11.5)
+set_input_delay  {*}$scan_reference -min -70  [get_ports line_rx_*]
+set_input_delay  {*}$scan_reference -min -45  [get_ports line_tx_ready]
+set_output_delay {*}$scan_reference -min -5   $line_outputs
+set_output_delay {*}$scan_reference -min -10  $switch_outputs

@@ -89,6 +89,28 @@ name      = ["port_rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.39]
 
+# Shift runs on the functional tree and takes the functional hold
+# budgets of the line and switch ports
+[[timing.port]]
+name      = ["line_rx_*"]
+modes     = ["shift"]
+input_ns  = [-0.070, 5.1]
+
+[[timing.port]]
+name      = ["line_tx_ready"]
+modes     = ["shift"]
+input_ns  = [-0.045, 5.1]
+
+[[timing.port]]
+name      = ["line_tx_valid", "line_tx_start", "line_tx_data*"]
+modes     = ["shift"]
+output_ns = [-0.005, 5.1]
+
+[[timing.port]]
+name      = ["sw_*"]
+modes     = ["shift"]
+output_ns = [-0.010, 5.1]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
