@@ -562,7 +562,9 @@ utl::info FLW 1077 [format "Delay ahead of the %s: %d %s, %.1f ps a buffer at SS
 #
 # The chain's cells scale from SS to FF by about 0.50 and the link_clk
 # tree, whose wires are long, by about 0.59, so one length cannot meet
-# both corners. link_cluster_grt_9 matched the mean of all link_clk
+# both corners. With the SLVT tree the link_clk registers scale by 0.70,
+# and a chain of RVT BUFx4 left gaps of -81.9 ps at SS and +79.5 ps at
+# FF; SLVT cells scale by about 0.60. link_cluster_grt_9 matched the mean of all link_clk
 # registers at SS: at FF the ring registers then came 42 ps early, the
 # bridge's link_clk registers sat 55 ps (SS) and 97 ps (FF) after them,
 # and shift hold missed by 139 ps at FF on the bridge's crossings. The
@@ -601,7 +603,7 @@ proc add_ring_delay {count} {
     upvar ring_loads ring_loads tail tail ring_count ring_count ring_x ring_x ring_y ring_y
     foreach iterm $ring_loads { $iterm disconnect }
     for {set index [expr {$ring_count + 1}]} {$index <= $ring_count + $count} {incr index} {
-        set inst [place_buffer clock_ring_delay_$index $::env(CLOCK_DELAY_BUFFER) $ring_x $ring_y]
+        set inst [place_buffer clock_ring_delay_$index $::env(CLOCK_RING_BUFFER) $ring_x $ring_y]
         set net  [clock_net clock_ring_delay_net_$index]
         [$inst findITerm A] connect $tail
         [$inst findITerm Y] connect $net
