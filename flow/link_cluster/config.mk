@@ -53,7 +53,17 @@ export PRE_FLOORPLAN_TCL = $(ROOT)/flow/link_cluster/die_size.tcl
 export LINE_MARGIN       = 2.16
 export EDGE_STRIP        = 14.0
 export PARTITION_CHANNEL = 10.0
-export SOUTH_PIN_FILL    = 0.67
+
+# Each line port gets a BUFx2 at its pin, in a strip of rows between the
+# core edge and its partition column. A 2.16 um strip leaves rows of
+# 1.08 um past MACRO_ROWS_HALO_X, which hold a tap cell at each end and
+# three buffers (20 sites). The partition's line pins come up to four to
+# a row's height, so some buffers take the next row. The two strips add
+# 4.32 um to the die width, paid for by the spine: at a fill of 0.69 its
+# 4,384 south pins need 175 um instead of 180, and 31% of its M5 and M7
+# tracks stay free for straps and vias. The die is 632.704 um wide.
+export LINE_STRIP        = 2.16
+export SOUTH_PIN_FILL    = 0.69
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

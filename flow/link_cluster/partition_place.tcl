@@ -4,13 +4,15 @@
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
-set core_x [ord::dbu_to_microns [$core xMin]]
-set core_r [ord::dbu_to_microns [$core xMax]]
+set strip  $::env(LINE_STRIP)
+set core_x [expr {[ord::dbu_to_microns [$core xMin]] + $strip}]
+set core_r [expr {[ord::dbu_to_microns [$core xMax]] - $strip}]
 
-# Ports 0 to 3 climb the west column in R0. Ports 4 to 7 descend the east
-# column in MY, so that port 7 stands at the south and the switch buses
-# of both columns nest at the south edge. place_macro puts the mirrored
-# copies' pins on the top's tracks.
+# Each column stands LINE_STRIP inside the core, beside the rows of its
+# line buffers. Ports 0 to 3 climb the west column in R0. Ports 4 to 7
+# descend the east column in MY, so that port 7 stands at the south and
+# the switch buses of both columns nest at the south edge. place_macro
+# puts the mirrored copies' pins on the top's tracks.
 set placed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,8 +27,8 @@ foreach inst [$block getInsts] {
     if {$number < 4} {
         place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation R0
     } else {
-        # Aimed one M5 pitch inside the core edge, so that the snap to
-        # the tracks cannot push the mirrored copy past it
+        # Aimed one M5 pitch inside the strip, so that the snap to the
+        # tracks cannot push the mirrored copy into it
         place_macro -macro_name [$inst getName] -location [list [expr {$core_r - $width - 0.048}] $y] \
             -orientation MY
     }

@@ -36,6 +36,8 @@ proc trim_spine_straps {block clear near} {
         lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
     if {![llength $edges]} { utl::error FLW 1201 "No partition in the top" }
+    set columns_west [tcl::mathfunc::min {*}[lmap edge $edges { lindex $edge 0 }]]
+    set columns_east [tcl::mathfunc::max {*}[lmap edge $edges { lindex $edge 1 }]]
 
     set cut 0
     set vias 0
@@ -48,6 +50,8 @@ proc trim_spine_straps {block clear near} {
                 if {[$box isVia] || [$box getTechLayer] ne $m6} continue
                 set x0 [$box xMin]
                 set x1 [$box xMax]
+                # Pieces in the line strips go after the trim
+                if {$x1 <= $columns_west || $x0 >= $columns_east} continue
                 set new0 $x0
                 set new1 $x1
                 foreach edge $edges {
