@@ -77,7 +77,7 @@ TOP_DIR               = flow/link_cluster
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_DIR)/,die_size.tcl partition_place.tcl pdn.tcl post_pdn.tcl \
                         spine_straps.tcl pin_place.tcl) \
                         flow/scripts/make_tracks.tcl
-TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl test_nets.tcl scan_feedthrough.tcl \
+TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl port_buffers.tcl test_nets.tcl scan_feedthrough.tcl \
                         place_repair.tcl report_timing.tcl)
 TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl cts_repair.tcl \
                         clock_report.tcl view_latency.tcl)

@@ -114,10 +114,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 20
 
-# Line pins face their partition pins across the core margin, and switch
-# pins their south-boundary flops, so port buffers would only add delay
-# (about 70 ps on a line input).
+# The stock port buffers are left to the global placer and named by the
+# resizer. Line ports and the partition columns' scan inputs get theirs
+# after global placement instead (port_buffers.tcl): a BUFx2 in the line
+# strip beside its partition pin, fixed, on a net named after the port,
+# so that the later set_dont_touch on line* nets covers it. Switch pins
+# reach their south-boundary flops directly.
 export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/link_cluster/port_buffers.tcl
+export LINE_PORT_BUFFER  = BUFx2_ASAP7_75t_R
 
 export PRE_RESIZE_TCL    = $(ROOT)/flow/link_cluster/test_nets.tcl
 
