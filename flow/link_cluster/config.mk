@@ -53,7 +53,17 @@ export PRE_FLOORPLAN_TCL = $(ROOT)/flow/link_cluster/die_size.tcl
 export LINE_MARGIN       = 2.16
 export EDGE_STRIP        = 14.0
 export PARTITION_CHANNEL = 10.0
-export SOUTH_PIN_FILL    = 0.67
+
+# Each line port gets a BUFx2 at its pin, in a strip of rows between the
+# core edge and its partition column. A 2.16 um strip leaves rows of
+# 1.08 um past MACRO_ROWS_HALO_X, which hold a tap cell at each end and
+# three buffers (20 sites). The partition's line pins come up to four to
+# a row's height, so some buffers take the next row. The two strips add
+# 4.32 um to the die width, paid for by the spine: at a fill of 0.69 its
+# 4,384 south pins need 175 um instead of 180, and 31% of its M5 and M7
+# tracks stay free for straps and vias. The die is 632.704 um wide.
+export LINE_STRIP        = 2.16
+export SOUTH_PIN_FILL    = 0.69
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -104,10 +114,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 20
 
-# Line pins face their partition pins across the core margin, and switch
-# pins their south-boundary flops, so port buffers would only add delay
-# (about 70 ps on a line input).
+# The stock port buffers are left to the global placer and named by the
+# resizer. Line ports and the partition columns' scan inputs get theirs
+# after global placement instead (port_buffers.tcl): a BUFx2 in the line
+# strip beside its partition pin, fixed, on a net named after the port,
+# so that the later set_dont_touch on line* nets covers it. Switch pins
+# reach their south-boundary flops directly.
 export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/link_cluster/port_buffers.tcl
+export LINE_PORT_BUFFER  = BUFx2_ASAP7_75t_R
 
 export PRE_RESIZE_TCL    = $(ROOT)/flow/link_cluster/test_nets.tcl
 
