@@ -56,11 +56,11 @@ synth-link_cluster:
 	grep -E "Chip area|cells$$" $(TOP_REPORTS)/synth_stat.txt | tail -n 3
 
 floorplan-link_cluster:
-	$(call flow_make,link_cluster,floorplan)
+	$(call flow_make,link_cluster,$(FLOORPLAN_TARGET))
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 
 place-link_cluster:
-	$(call flow_make,link_cluster,place)
+	$(call flow_make,link_cluster,$(PLACE_TARGET))
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
 	$(MAKE) --no-print-directory timing-link_cluster
