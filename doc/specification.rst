@@ -1313,12 +1313,13 @@ least 1383.6 ps on the top's side.
 With these budgets the implementation constraints carry no margins of their
 own. The margins of section 11.4 are taken into sign-off for
 ``line_tx_ready`` and replaced by the new hold budget of ``line_rx_*``.
-link_port_route_4 was built to the first budgets and meets the rebalanced
-ones except on ``line_rx_*`` (its sign-off slack group, run with the
-rebalanced constraints, read -26.5 ps of setup at SS and -11.0 ps of hold at
-FF there). The partition's constraints of record therefore still carry the
-first budgets. They take the rebalanced ones together with the partition's
-rebuild, which also rebuilds the top.
+link_port_route_4 was built to the first budgets and met the rebalanced
+ones except on ``line_rx_*`` (-26.5 ps of setup at SS and -11.0 ps of hold
+at FF there). The partition's constraints of record carry the rebalanced
+budgets since link_port_route_5, which meets them in every mode and corner
+(link_port_signoff_6, worst setup +2.8 ps and hold +7.4 ps). Its hold
+repair at the tree placed 2,338 buffers, against 554 for the first
+budgets, most of them on the line inputs.
 
 
 12 Derived sizes and margins

@@ -128,12 +128,15 @@ else
 TOP_ROUTE_FROM = $(TOP_WORK_DIR)/grt
 endif
 
-rebuild-link_cluster: rebuild-link_cluster-grt
+.PHONY: rebuild-link_cluster-eco
+rebuild-link_cluster-eco: rebuild-link_cluster-grt
 ifeq ($(TOP_ECO),1)
 	$(STAGE) top-eco $(TOP_WORK_DIR)/eco.odb $(TOP_WORK_DIR)/grt.odb $(TOP_CONFIG) $(TOP_ECO_SCRIPTS) \
 	    $(TOP_DIR)/clock_report.tcl \
 	    -- $(RELEASE_MAKE) eco-link_cluster
 endif
+
+rebuild-link_cluster: rebuild-link_cluster-eco
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) \
 	    -- bash -c "cp $(TOP_ROUTE_FROM).odb $(TOP_RESULTS_DIR)/5_1_grt.odb && \
 	                cp $(TOP_ROUTE_FROM).sdc $(TOP_RESULTS_DIR)/5_1_grt.sdc && \

@@ -65,3 +65,5 @@ link_cluster_ir_try,link_cluster,sign-off power and ir on link_cluster_route_5 r
 link_cluster_drc_5,link_cluster,sign-off drc on link_cluster_route_5 (756 of 3776 windows; M5.AUX.3 in the partition's grid),,,,,42,,link_cluster_drc_5.rst
 link_port_eco_retry,link_port,ECO on link_port_route_4's routed database with the DRT-1231 retry in a fresh session (scratch copy; not the layout of record),2.9,,7.3,,0,,link_port_eco_retry.rst
 link_cluster_cts_study,link_cluster,clock tree trial c1 at the global route (scratch; estimates),-9.6,-14.0,-3.6,0,,,link_cluster_cts_study.rst
+link_port_route_5,link_port,rebuild to GDS with rebalanced budgets (grid fix; SLVT clock; ECO route clean),2.8,0.0,7.4,0,0,7422.8,link_port_route_5.rst
+link_port_signoff_6,link_port,sign-off (SIGNOFF PASS; DRC on 65 of 322 windows),2.8,,7.4,,0,,link_port_route_5.rst
