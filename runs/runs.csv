@@ -67,3 +67,7 @@ link_port_eco_retry,link_port,ECO on link_port_route_4's routed database with th
 link_cluster_cts_study,link_cluster,clock tree trial c1 at the global route (scratch; estimates),-9.6,-14.0,-3.6,0,,,link_cluster_cts_study.rst
 link_port_route_5,link_port,rebuild to GDS with rebalanced budgets (grid fix; SLVT clock; ECO route clean),2.8,0.0,7.4,0,0,7422.8,link_port_route_5.rst
 link_port_signoff_6,link_port,sign-off (SIGNOFF PASS; DRC on 65 of 322 windows),2.8,,7.4,,0,,link_port_route_5.rst
+link_cluster_grt_11,link_cluster,global route trial of the new tree (partition's placed views; no line strips),-30.1,-49.8,-36.8,,,,link_cluster_grt_12.rst
+link_cluster_place_6,link_cluster,detailed placement (line strips and port buffers; final partition views),2.7,0.0,-6.5,,,,link_cluster_grt_12.rst
+link_cluster_cts_11,link_cluster,clock tree (new tree; SLVT ring chain),-20.1,-20.1,-17.5,,,,link_cluster_grt_12.rst
+link_cluster_grt_12,link_cluster,global route (new tree; port buffers),-12.0,-12.0,1.2,0,,7869.3,link_cluster_grt_12.rst

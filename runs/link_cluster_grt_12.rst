@@ -1,0 +1,81 @@
+.. ======================================================================
+.. link_cluster_grt_12.rst    Top rebuilt to the global route
+.. ======================================================================
+
+======================================================================
+Run link_cluster_grt_12: New Tree and Port Buffers at the Global Route
+======================================================================
+
+1 Changes
+=========
+
+The top was rebuilt from synthesis to its global route against the views
+of link_port_route_5, with these changes to the flow (commits 7538377,
+3f56cc4, 20ae6e2, a8210a2 and 77ece77):
+
+- the clock tree of link_cluster_cts_study in the flow: SLVT clock
+  buffers, BUFx16f on the trunk and the partition branch, trunk buffers
+  150 um apart from a buffer at the clock port, a buffer beside each
+  partition pin, a double-spacing rule on trunk and branch nets, and a
+  trunk buffer ending the central delay chain;
+- the ``ring_clk`` delay chain on SLVT BUFx4, whose SS-to-FF scaling
+  (0.60) is nearer that of the SLVT ``link_clk`` tree (0.70) than RVT
+  BUFx4 (0.52);
+- a BUFx2 at each of the 4,136 line ports, fixed in a strip of rows 2.16 um
+  wide between the core edge and each partition column, on a net that
+  starts with the port's name. The strips are paid for by the spine
+  (``SOUTH_PIN_FILL`` 0.67 to 0.69, 180 to 175 um), so the die shrinks from
+  633.384 to 632.704 um in width (368,139 um2);
+- placement and global-route repair keep 20% of the slew and load limits
+  in hand.
+
+A first pass (link_cluster_grt_11) built the same tree on an earlier
+placement timed with the partition's placed views, before the line strips.
+Its hold figures are not comparable: the placed views carry the line
+inputs' hold requirement without the partition's hold buffers, and the
+tree stage spent 6,912 hold buffers without reaching them (-31.2 ps left
+at ``u_port0/line_rx_data[73]``, TNS -53.8 ns).
+
+2 Results
+=========
+
+The following table gives the top's own clock report on global-route
+estimates at SS, with FF where marked. link_cluster_grt_10 is the global
+route before the ECO of link_cluster_route_5.
+
+================================  ==================  ===============  ===============
+Figure                            link_cluster_grt_10 grt_11 (trial)   grt_12
+================================  ==================  ===============  ===============
+Mean insertion SS / FF (ps)       901.7 / 516.8       611.6 / 427.3    608.0 / 423.7
+Partitions less top mean SS / FF                      -23.7 / -7.8     +7.2 / +27.6
+Boundary skew, largest (ps)       118.1               58.4             47.1
+Port registers off mean, SS       +21.8               -31.1 / +23.8    -36.5 / +15.2
+Setup WNS / TNS (ps)              -65.9 / -15,099     -30.1 / -49.8    -12.0 / -12.0
+Hold WNS SS / FF (ps)             .. / -34.9          -21.3 / -36.8    +17.2 / +1.2
+Overflow                          0                                    0
+Cells / cell area (um2)                                                51,202 / 7,869.3
+================================  ==================  ===============  ===============
+
+At the global route only one endpoint misses setup, ``u_port3/port_rst_n``
+(-8.4 ps after the stage's repair), the reset leaf that the ECO launches
+early. The tree stage placed 7,449 hold buffers, most on the switch inputs
+into the south flops, whose hold counts from the mean arrival through a
+reference pin and so loses 5% of the insertion on each side. The
+partition pins are reached at 362.5 to 363.7 ps at SS, and the view's
+236.8 ps of insertion puts the partitions' registers 12.6 ps after the
+top's at SS and 28.0 ps after them at FF, because the central chain is
+sized at SS alone. The ring chain took 28 buffers and left gaps of
+-38.0 ps at SS and +24.3 ps at FF to the bridge's ``link_clk`` registers,
+against -81.9 and +79.5 ps with RVT BUFx4 in the trial.
+
+The global route used 14.4% of the resources, with no overflow and
+1,743,716 um of wire. Placement ended at 67% utilization of the rows.
+
+3 Open
+======
+
+The boundary skew of 47.1 ps is over the 30 ps target, and the switch
+inputs' hold buffers remain. Detailed route, extraction and sign-off
+were not run on this layout. The double-spacing rule and the M4 line
+wires beside the strips' via stacks (1,086 of 2,072 meet one on their
+track) are unchecked by the router.
