@@ -968,6 +968,46 @@ module link_cluster_tb;
     // Quiet time of port 2 lowered to the round trip and a margin
     localparam int SHORT_QUIET = 448;
 
+    // Falls of sw_rx_ready timed against LINK_STATUS reads
+    localparam int READ_FALLS = 16;
+    localparam int FIRST_FALL = 8;
+
+    // Port k's switch resets once, then again during each of a string of
+    // LINK_STATUS reads, the fall one cycle later each time against the
+    // ring cycle in which the bridge took the read. With the link down and
+    // its window emptied by every restart, each read must give 0, so no
+    // replay shows as in progress around a restart.
+    task automatic restarts_under_reads(int k);
+        logic [31:0] value;
+        note_event(k);
+        note_event(k ^ 1);
+        switch_reset[k] = 1'b1;
+        wait_cycles(20);
+        switch_reset[k] = 1'b0;
+        wait_cycles(60);
+
+        for (int fall = FIRST_FALL; fall < FIRST_FALL + READ_FALLS; fall++) begin
+            fork
+                u_ring.must_read(k, LINK_STATUS, value);
+                begin
+                    do begin
+                        @(posedge ring_clk);
+                    end while (!ring_in_valid);
+                    wait_cycles(fall);
+                    switch_reset[k] = 1'b1;
+                    wait_cycles(20);
+                    switch_reset[k] = 1'b0;
+                end
+            join
+            if (value != 32'h0) begin
+                mismatch($sformatf("port %0d: LINK_STATUS read 0x%08h with sw_rx_ready falling %0d cycles after the bridge took the read, expected 0 while the link is down",
+                                   k, value, fall));
+            end
+        end
+        $display("port %0d: %0d LINK_STATUS reads across switch resets, the falls %0d to %0d cycles after the bridge took each",
+                 k, READ_FALLS, FIRST_FALL, FIRST_FALL + READ_FALLS - 1);
+    endtask
+
     // Small switch buffers keep the far transmitters short of credits, so a
     // wrong relayed count after the restart shows as an overrun or a dead lane
     task automatic run_switch_reset();
@@ -1006,7 +1046,10 @@ module link_cluster_tb;
             check_quiet_time(6, QUIET_TIME);
         join_none
         $display("port 6: switch reset at cycle %0d", cycle);
-        wait_cycles(QUIET_TIME + 600);
+        fork
+            wait_cycles(QUIET_TIME + 600);
+            restarts_under_reads(4);
+        join
         switch_reset[6] = 1'b0;
 
         wait_links_up(start_limit());
@@ -1022,11 +1065,11 @@ module link_cluster_tb;
         report_losses();
 
         for (int k = 0; k < PORTS; k++) begin
-            automatic int expected = (k == 2 || k == 3 || k == 6 || k == 7) ? 1 : 0;
+            automatic int expected = (k >= 2) ? 1 : 0;
             if (restarts_seen[k] != expected) begin
                 mismatch($sformatf("port %0d: %0d link restarts, expected %0d", k, restarts_seen[k], expected));
             end
-            expect_counter(k, RESTARTS, expected, "RESTARTS");
+            expect_counter(k, RESTARTS, (k == 4) ? READ_FALLS + 1 : expected, "RESTARTS");
         end
         for (int k = 2; k < PORTS; k += 4) begin
             if (restart_init_rx[k] != 1'b0 || restart_init_rx[k + 1] != 1'b1) begin
@@ -1216,6 +1259,7 @@ module link_cluster_tb;
     task automatic run_registers();
         logic [31:0] status;
         int          nodes [4];
+        int          odd_counts;
         configure(128, 1'b0, 128, 8'hFF);
         bring_up();
         wait_cycles(200);
@@ -1286,8 +1330,22 @@ module link_cluster_tb;
         inject_bit[1]   = 3;
         inject_after[1] = cycle;
         inject_left[1]  = 1;
-        wait_cycles(1200);
+        wait_cycles(1200 - 16 * PORTS);
+
+        // Switches stop a flit apart, so that the counts differ in their
+        // low bits and some are odd
+        for (int k = 0; k < PORTS; k++) begin
+            tx_enable[k] = 1'b0;
+            wait_cycles(16);
+        end
         finish_traffic();
+        odd_counts = 0;
+        for (int k = 0; k < PORTS; k++) begin
+            odd_counts += flits_new[k] % 2;
+        end
+        if (odd_counts == 0) begin
+            mismatch("lines 0 to 7: every line sent an even number of data flits, so no counter ends on an odd count");
+        end
         for (int k = 0; k < PORTS; k++) begin
             expect_counter(k, TX_FLITS, counter_start(k, TX_FLITS) + flits_new[k], "TX_FLITS");
             expect_counter(k, TX_REPLAYED, counter_start(k, TX_REPLAYED) + flits_replayed[k], "TX_REPLAYED");
