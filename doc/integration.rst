@@ -21,7 +21,10 @@ rows of ``signoff/pending``, are listed in section 9. Every top-level figure
 below comes from the layout of link_cluster_route_5 (flow commit b07d446) or
 from the runs on it, link_cluster_signoff_5 and link_cluster_flat_2, and the
 tables name the run of each figure. The figures will change with the next
-routed top.
+routed top. The partition has since been rebuilt to the rebalanced budgets
+(link_port_route_5, SIGNOFF PASS in link_port_signoff_6, 230.2 ps of
+insertion at SS), and the top's new tree and line port buffers reach its
+global route (link_cluster_grt_12). Neither is in a routed top yet.
 
 2 Clocks
 ========

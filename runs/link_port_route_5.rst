@@ -97,7 +97,8 @@ estimates.
 The sign-off's DRC samples a fifth of the windows. A query of the final
 database, not part of the flow, found no VIA56 whose M5 enclosure leaves
 its strap (0 of 2,475 VDD and 2,449 VSS cuts). On a copy with one cut
-added 16 nm below a VSS strap's end it reported that cut. Further draws of the DRC are in
-link_port_drc_seeds. The mutant check passed its bars with seven
+added 16 nm below a VSS strap's end it reported that cut. Four further draws of the DRC
+(``--only drc --seed`` 2 to 5, 65 windows each) passed as well. How many
+windows the five draws share was not read. The mutant check passed its bars with seven
 survivors of its own draw (26 of 30 caught overall, 17 of 20 in control);
 they are answered in bench_mutants_3.
