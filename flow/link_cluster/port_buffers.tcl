@@ -149,6 +149,47 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # ----------------------------------------------------------------------
+# Inputs with several loads
+# ----------------------------------------------------------------------
+
+# Resets, test_mode, the ring's valid and the switch links' valid bits
+# fan out from their pins to several cells. Each gets a buffer of its own
+# at the core edge below its pin, which the resizer may size and repeat.
+# A synchronizer's first stage fed straight from its pin held the shift
+# hold repair of link_cluster_grt_12 at -63.0 ps while it spent its buffer
+# limit, and four delay cells at the pin then closed it.
+set fanout_master [$db findMaster BUFx4_ASAP7_75t_R]
+if {$fanout_master eq "NULL"} { utl::error FLW 1146 "No master BUFx4_ASAP7_75t_R" }
+set core [$block getCoreArea]
+set fanout_count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match line* [$bterm getName]] || [$bterm getName] in {link_clk ring_clk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] < 2} continue
+
+    set name  [plain_name [$bterm getName]]
+    set inst  [odb::dbInst_create $block $fanout_master port_buffer_$name]
+    set inner [odb::dbNet_create $block ${name}_port]
+    foreach load $loads {
+        $load disconnect
+        $load connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x   [expr {min(max($x, [$core xMin]), [$core xMax] - [$fanout_master getWidth])}]
+    set y   [expr {min(max($y, [$core yMin]), [$core yMax] - [$fanout_master getHeight])}]
+    $inst setLocation [expr {$x - $x % $site_w}] $y
+    $inst setPlacementStatus PLACED
+    incr fanout_count
+}
+
+# ----------------------------------------------------------------------
 # Supplies and dont_touch
 # ----------------------------------------------------------------------
 
@@ -156,5 +197,5 @@ for {set chain 0} {$chain < 8} {incr chain} {
 global_connect
 foreach inst $line_cells { $inst setDoNotTouch 1 }
 foreach net $line_nets { $net setDoNotTouch 1 }
-utl::info FLW 1145 [format "Port buffers: %d line ports in the strips, farthest %.3f um from its pin's height; %d scan inputs" \
-    [llength $line_cells] [ord::dbu_to_microns $worst_shift] $scan_count]
+utl::info FLW 1145 [format "Port buffers: %d line ports in the strips, farthest %.3f um from its pin's height; %d scan inputs; %d inputs with several loads" \
+    [llength $line_cells] [ord::dbu_to_microns $worst_shift] $scan_count $fanout_count]
