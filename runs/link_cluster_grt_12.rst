@@ -71,11 +71,49 @@ against -81.9 and +79.5 ps with RVT BUFx4 in the trial.
 The global route used 14.4% of the resources, with no overflow and
 1,743,716 um of wire. Placement ended at 67% utilization of the rows.
 
-3 Open
+3 ECO on the global route
+=========================
+
+The ECO stage (link_cluster_eco_4) ran on this global route. Its shift
+session started from -166.8 ps at SS and -93.3 ps at FF (9,668 endpoints,
+worst the ``ring_rst_n`` and ``link_rst_n`` synchronizers' first stages,
+each fed straight from its pin). The resizer's hold repair brought the
+total from -1,552 to -82.8 ps within its first 70 iterations, then stayed
+at -63.0 ps on ``u_link_reset_sync.u_sync.stage1`` for about 7,000 more
+buffers until its buffer limit::
+
+    70 |  0 |   93 | 0 | +0.0% | -62.992 |  -82.779 | u_link_reset_sync.u_sync.stage1$_DFF_P_/D
+  7120 |  0 | 6894 | 0 | +0.2% | -62.992 |  -82.779 | u_link_reset_sync.u_sync.stage1$_DFF_P_/D
+  [ERROR RSZ-0060] Max buffer count reached.
+  [INFO FLW-1143] Shift hold round 4: 1 endpoints under 10 ps, worst -0.9 ps, one delay cell each
+
+Four delay cells at the pin then closed it. The repair works to a margin
+of 25 ps, so some of those buffers may serve endpoints between 0 and
+25 ps, which the table's total does not show; how many was not read.
+Legalizing with the old cells locked failed (DPL-0017), and the fallback
+moved 21,107 cells. The functional session then needed 4 hold buffers.
+The following table gives the ECO's own figures on global-route
+parasitics.
+
+================================  ==============  ==============
+Figure                            grt_12          After the ECO
+================================  ==============  ==============
+Setup WNS, func SS (ps)           -12.0           +15.8
+Hold WNS, func SS / FF (ps)       +17.2 / +1.2    +23.9 / +13.1
+Hold WNS, shift SS / FF (ps)      -166.8 / -93.3  +27.0 / +10.2
+Cells / cell area (um2)           51,202 / 7,869  58,373 / 8,392
+Mean insertion SS / FF (ps)       608.0 / 423.7   609.0 / 424.7
+Boundary skew, largest (ps)       47.1            47.1
+================================  ==============  ==============
+
+4 Open
 ======
 
 The boundary skew of 47.1 ps is over the 30 ps target, and the switch
-inputs' hold buffers remain. Detailed route, extraction and sign-off
+inputs' hold buffers remain. Thirteen inputs with several loads
+(``link_rst_n``, ``ring_rst_n``, ``test_mode``, ``ring_in_valid``,
+``ring_in_frame[50]`` and the switch links' valid bits) still met more than
+one cell at their pins, by a query of the global-route database. Detailed route, extraction and sign-off
 were not run on this layout. The double-spacing rule and the M4 line
 wires beside the strips' via stacks (1,086 of 2,072 meet one on their
 track) are unchecked by the router.

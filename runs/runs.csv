@@ -71,3 +71,4 @@ link_cluster_grt_11,link_cluster,global route trial of the new tree (partition's
 link_cluster_place_6,link_cluster,detailed placement (line strips and port buffers; final partition views),2.7,0.0,-6.5,,,,link_cluster_grt_12.rst
 link_cluster_cts_11,link_cluster,clock tree (new tree; SLVT ring chain),-20.1,-20.1,-17.5,,,,link_cluster_grt_12.rst
 link_cluster_grt_12,link_cluster,global route (new tree; port buffers),-12.0,-12.0,1.2,0,,7869.3,link_cluster_grt_12.rst
+link_cluster_eco_4,link_cluster,ECO on the global route of grt_12 (shift and func repair; ECO's own timing),15.8,0.0,13.1,,,8392.2,link_cluster_grt_12.rst
