@@ -106,7 +106,41 @@ Mean insertion SS / FF (ps)       608.0 / 423.7   609.0 / 424.7
 Boundary skew, largest (ps)       47.1            47.1
 ================================  ==============  ==============
 
-4 Open
+4 Buffers at inputs with several loads
+======================================
+
+A second build (link_cluster_grt_13 and link_cluster_eco_5, flow commit
+62e2232) gave each of the 60 inputs that meet more than one cell after
+global placement (resets, ``test_mode``, ``scan_en``, ring and switch
+valid and frame bits) a BUFx4 at the core edge below its pin. The
+global-route database of link_cluster_grt_12 had shown 13 such ports. The
+shift repair stalled again on ``u_link_reset_sync.u_sync.stage1``, now
+behind its port buffer, at -22.0 ps for about 7,100 buffers until its
+limit, and two rounds of delay cells closed it. A pin fed straight from a
+port is therefore not the cause of the stall, which was not found. The
+fallback legalization moved 19,450 cells.
+
+=================================  ==============  ==============
+Figure                             grt_13          eco_5
+=================================  ==============  ==============
+Setup WNS / TNS, func SS (ps)      -17.2 / -22.6   +10.3 / 0.0
+Hold WNS, func SS / FF (ps)        +14.5 / -1.8    +30.2 / +12.9
+Hold WNS, shift SS / FF (ps)                       +28.6 / +12.5
+Mean insertion SS / FF (ps)        611.6 / 426.6   611.2 / 426.1
+Boundary skew, largest (ps)        40.8            40.3
+Port registers off mean, SS (ps)   -32.4 / +16.7   -31.6 / +17.3
+Cells / cell area (um2)            50,924 / 7,783  58,063 / 8,303
+Overflow                           0
+=================================  ==============  ==============
+
+The ECO's own closing line read +5.7 ps of setup at SS before its clock
+report read +10.3 ps, both on global-route parasitics. A query of the ECO's
+database found every one of the 8,520 signal ports meeting a single buffer
+or delay cell. The switch inputs count there through their hold cells,
+and how the sign-off's electrical check judges them is seen only on a
+routed top.
+
+5 Open
 ======
 
 The boundary skew of 47.1 ps is over the 30 ps target, and the switch

@@ -72,3 +72,5 @@ link_cluster_place_6,link_cluster,detailed placement (line strips and port buffe
 link_cluster_cts_11,link_cluster,clock tree (new tree; SLVT ring chain),-20.1,-20.1,-17.5,,,,link_cluster_grt_12.rst
 link_cluster_grt_12,link_cluster,global route (new tree; port buffers),-12.0,-12.0,1.2,0,,7869.3,link_cluster_grt_12.rst
 link_cluster_eco_4,link_cluster,ECO on the global route of grt_12 (shift and func repair; ECO's own timing),15.8,0.0,13.1,,,8392.2,link_cluster_grt_12.rst
+link_cluster_grt_13,link_cluster,global route (port buffers at inputs with several loads),-17.2,-22.6,-1.8,0,,7782.5,link_cluster_grt_12.rst
+link_cluster_eco_5,link_cluster,ECO on the global route of grt_13 (ECO's own timing; not routed),10.3,0.0,12.9,,,8302.9,link_cluster_grt_12.rst
