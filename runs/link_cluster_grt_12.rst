@@ -143,11 +143,9 @@ routed top.
 5 Open
 ======
 
-The boundary skew of 47.1 ps is over the 30 ps target, and the switch
-inputs' hold buffers remain. Thirteen inputs with several loads
-(``link_rst_n``, ``ring_rst_n``, ``test_mode``, ``ring_in_valid``,
-``ring_in_frame[50]`` and the switch links' valid bits) still met more than
-one cell at their pins, by a query of the global-route database. Detailed route, extraction and sign-off
-were not run on this layout. The double-spacing rule and the M4 line
+The boundary skew of 40.3 ps is over the 30 ps target, and the switch
+inputs' hold buffers remain (7,580 at the tree of grt_13). The shift
+repair's stall was not explained. Detailed route, extraction and sign-off
+were not run on either build. The double-spacing rule and the M4 line
 wires beside the strips' via stacks (1,086 of 2,072 meet one on their
 track) are unchecked by the router.

@@ -15,10 +15,11 @@ south-edge boundary, the reset roots and the bridge of the register ring.
 the rebalanced port budgets. The top's last routed layout is
 link_cluster_route_5 (flow commit b07d446, with link_port_route_4 inside);
 its sign-off (link_cluster_signoff_5) fails on slack and has open rows for
-slew, port buffers, DRC and IR drop. The current flow (commit 77ece77)
-takes the top with its new clock tree and line port buffers to the global
-route and its ECO (link_cluster_grt_12); its detailed route, final stage
-and sign-off have not been run. Every figure below names the run and the
+slew, port buffers, DRC and IR drop. The current flow (commit 62e2232)
+takes the top with its new clock tree and port buffers to the global route
+and its ECO (link_cluster_grt_13, link_cluster_eco_5), which meets setup and
+hold in its own timing; its detailed route, final stage and sign-off have
+not been run. Every figure below names the run and the
 commit whose flow made it.
 
 ## Targets and results
@@ -37,17 +38,17 @@ typical-only memory models.
 | `link_port` setup and hold, extracted, every mode and corner | not negative | +2.8 ps, +7.4 ps | link_port_signoff_6, 17fddcf |
 | `link_port` static drop | 1.0% | 0.751% VDD, 0.602% VSS (est.) | link_port_signoff_6, 17fddcf |
 | `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | link_port_signoff_6, 17fddcf |
-| `link_cluster` setup, extracted | not negative | -16.7 ps func SS (50 endpoints); current flow at the global route -12.0 ps (one reset endpoint, est.) | link_cluster_signoff_5, b07d446; link_cluster_grt_12, 77ece77 |
-| `link_cluster` hold, extracted | not negative | func met; shift -80.9 ps SS into the ring registers; current flow at the global route func +1.2 ps FF (est.) | link_cluster_signoff_5, b07d446; link_cluster_grt_12 |
+| `link_cluster` setup, extracted | not negative | -16.7 ps func SS (50 endpoints); current flow after the ECO on the global route +10.3 ps (est.) | link_cluster_signoff_5, b07d446; link_cluster_eco_5, 62e2232 |
+| `link_cluster` hold, extracted | not negative | func met; shift -80.9 ps SS into the ring registers; current flow after the ECO on the global route func +12.9 ps FF, shift +12.5 ps FF (est.) | link_cluster_signoff_5, b07d446; link_cluster_eco_5 |
 | `link_cluster` slew | 320 ps | 325 pins over (worst 445 ps) | link_cluster_signoff_5, b07d446 |
-| Mean insertion delay of the top | about 300 ps | 781.3 ps SS, 448.2 ps FF extracted; current flow 608.0 / 423.7 ps at the global route (est.) | link_cluster_route_5, b07d446; link_cluster_grt_12 |
-| Skew across a partition boundary | 30 ps | up to 67.0 ps; current flow 47.1 ps at the global route (est.) | link_cluster_route_5; link_cluster_grt_12 |
+| Mean insertion delay of the top | about 300 ps | 781.3 ps SS, 448.2 ps FF extracted; current flow 611.2 / 426.1 ps after the ECO on the global route (est.) | link_cluster_route_5, b07d446; link_cluster_eco_5 |
+| Skew across a partition boundary | 30 ps | up to 67.0 ps; current flow 40.3 ps after the ECO on the global route (est.) | link_cluster_route_5; link_cluster_eco_5 |
 | `link_cluster` detailed route, LVS | clean | 0 violations; 0 shorts, 0 of 64,065 nets open | link_cluster_route_5, link_cluster_signoff_5 |
 | `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | one rule, M5.AUX.3, 42 markers, in the partition's grid (fixed in link_port_route_5, not yet in a routed top) | link_cluster_drc_5 on link_cluster_route_5 |
 | `link_cluster` static drop | 2.0% | sign-off 39.0% (one terminal per partition pin, open row); own check 1.26% VDD, 1.01% VSS (est.) | link_cluster_signoff_5, link_cluster_ir_try |
 | `link_cluster` power, workload at TT | (no limit) | 1,090.8 mW (est.) | link_cluster_signoff_5, b07d446 |
 | Flat timing of both levels | not negative | func -16.7 ps setup SS, -11.9 ps hold FF; shift -80.9 ps hold SS (est.) | link_cluster_flat_2, b07d446 |
-| Outlines | 29,500 and 369,000 um2 | 29,402.5 um2; 633.4 x 581.9 um (368,575 um2), current flow 632.7 x 581.9 um (368,139 um2) | link_port_signoff_6; link_cluster_route_5; link_cluster_grt_12 |
+| Outlines | 29,500 and 369,000 um2 | 29,402.5 um2; 633.4 x 581.9 um (368,575 um2), current flow 632.7 x 581.9 um (368,139 um2) | link_port_signoff_6; link_cluster_route_5; link_cluster_eco_5 |
 
 ## What is closed and what is open
 
@@ -61,15 +62,16 @@ hand-off views (`make views`).
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - the top's detailed route, routed ECO, final stage and sign-off on the
-  current flow: at the global route the new tree gives 608.0 ps of mean
-  insertion (target about 300 ps) and 47.1 ps of boundary skew (target 30),
-  and setup misses only on one reset endpoint that the ECO launches early
-  (link_cluster_grt_12);
+  current flow: after the ECO on the global route the new tree gives 611.2
+  ps of mean insertion (target about 300 ps) and 40.3 ps of boundary skew
+  (target 30), with setup and hold met in the ECO's own timing
+  (link_cluster_eco_5);
 - top slack, hold and slew rows, whose figures are link_cluster_route_5's
   until a routed top of the current flow is signed off;
-- port buffers: the current flow buffers the 4,136 line ports; 13 other
-  ports still meet more than one cell, by a query of the global-route
-  database (link_cluster_grt_12);
+- port buffers: the current flow buffers the 4,136 line ports and the 60
+  inputs with several loads, and a query of its ECO database finds every
+  port on a single buffer or delay cell; the sign-off has not judged it
+  (link_cluster_eco_5);
 - DRC of the top: the M5.AUX.3 fault of link_cluster_drc_5 is fixed in the
   partition's grid, which a routed top has not taken up yet;
 - the top's IR row (split partition pins read 1.53%, but clip the top's vias).
@@ -81,9 +83,9 @@ command's lock, design, bench, coverage and mutant checks beside the
 partition's flow through global placement with `signoff run --early`, the
 floorplan and scan check, the partition's views, the top's synthesis with
 `signoff run --early` and the register-stage count. The two lanes hold 4
-and 11 threads. From a clean clone of 77ece77 it passed 9 of 9 in 1,049 s
-(17.5 min), with a top clock tree run beside it, against an aim of 20
-minutes.
+and 11 threads. From clean clones it passed 9 of 9 on 77ece77 in 1,049 s, on
+63bbe3c in 1,046 s and on 821a225 in 1,119 s (18.7 min), each with top
+flow runs beside it, against an aim of 20 minutes.
 
 | Target | Does |
 |---|---|
