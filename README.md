@@ -68,6 +68,9 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
   (link_cluster_eco_5);
 - top slack, hold and slew rows, whose figures are link_cluster_route_5's
   until a routed top of the current flow is signed off;
+- the ECO's shift hold repair stalls on one reset synchronizer for about
+  7,000 buffers until its limit, and the switch inputs take hold buffers
+  from the tree on; neither cause is fixed (link_cluster_grt_12);
 - port buffers: the current flow buffers the 4,136 line ports and the 60
   inputs with several loads, and a query of its ECO database finds every
   port on a single buffer or delay cell; the sign-off has not judged it
