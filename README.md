@@ -88,7 +88,8 @@ floorplan and scan check, the partition's views, the top's synthesis with
 `signoff run --early` and the register-stage count. The two lanes hold 4
 and 11 threads. From clean clones it passed 9 of 9 on 77ece77 in 1,049 s, on
 63bbe3c in 1,046 s and on 821a225 in 1,119 s (18.7 min), each with top
-flow runs beside it, against an aim of 20 minutes.
+flow runs beside it, and on 59bdc32 in 937 s alone, against an aim of 20
+minutes.
 
 | Target | Does |
 |---|---|
