@@ -119,3 +119,20 @@ check-wires:
 	        echo "FAIL  check-wires  openroad exited with $$status, log $(CHECK_DIR)/wires/check_wires.log"; \
 	    exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Study query: where a stage's new buffers were put
+# ----------------------------------------------------------------------
+
+# Lists the buffers of ROOTS_AFTER that ROOTS_BEFORE lacks, by the driver
+# at the head of each one's chain (scripts/buffer_roots.tcl). The top's
+# ECO on the global route by default.
+ROOTS_BEFORE ?= build/link_cluster/grt.odb
+ROOTS_AFTER  ?= build/link_cluster/eco.odb
+.PHONY: buffer-roots
+buffer-roots:
+	mkdir -p $(CHECK_DIR)/roots
+	ROOTS_BEFORE=$(ROOTS_BEFORE) ROOTS_NAMES=$(CHECK_DIR)/roots/names.txt ROOTS_WRITE_NAMES=1 \
+	    openroad -no_init -exit $(ROOT)/scripts/buffer_roots.tcl > $(CHECK_DIR)/roots/names.log 2>&1
+	ROOTS_BEFORE=$(ROOTS_BEFORE) ROOTS_AFTER=$(ROOTS_AFTER) ROOTS_NAMES=$(CHECK_DIR)/roots/names.txt \
+	    openroad -no_init -exit $(ROOT)/scripts/buffer_roots.tcl | tee $(CHECK_DIR)/roots/buffer_roots.log

@@ -136,17 +136,29 @@ ifeq ($(TOP_ECO),1)
 	    -- $(RELEASE_MAKE) eco-link_cluster
 endif
 
+# The ECO on the routed top routes every net again in its detailed route
+# (about three hours on 8 threads, link_cluster_eco_3). TOP_ROUTE_ECO=0
+# takes the routed top to the final stage as the detailed route left it.
+TOP_ROUTE_ECO ?= 1
+ifeq ($(TOP_ROUTE_ECO),1)
+TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed_eco
+else
+TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed
+endif
+
 rebuild-link_cluster: rebuild-link_cluster-eco
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) \
 	    -- bash -c "cp $(TOP_ROUTE_FROM).odb $(TOP_RESULTS_DIR)/5_1_grt.odb && \
 	                cp $(TOP_ROUTE_FROM).sdc $(TOP_RESULTS_DIR)/5_1_grt.sdc && \
 	                $(RELEASE_MAKE) route-link_cluster"
+ifeq ($(TOP_ROUTE_ECO),1)
 	$(STAGE) top-route-eco $(TOP_WORK_DIR)/routed_eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
 	    $(TOP_ROUTE_ECO_SCRIPTS) \
 	    -- $(RELEASE_MAKE) eco-route-link_cluster
-	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_WORK_DIR)/routed_eco.odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
+endif
+	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_FINAL_FROM).odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
-	    -- bash -c "cp $(TOP_WORK_DIR)/routed_eco.odb $(TOP_RESULTS_DIR)/5_route.odb && $(RELEASE_MAKE) final-link_cluster"
+	    -- bash -c "cp $(TOP_FINAL_FROM).odb $(TOP_RESULTS_DIR)/5_route.odb && $(RELEASE_MAKE) final-link_cluster"
 
 # ----------------------------------------------------------------------
 # Sign-off runs and own checks

@@ -117,7 +117,8 @@ global-route database of link_cluster_grt_12 had shown 13 such ports. The
 shift repair stalled again on ``u_link_reset_sync.u_sync.stage1``, now
 behind its port buffer, at -22.0 ps for about 7,100 buffers until its
 limit, and two rounds of delay cells closed it. A pin fed straight from a
-port is therefore not the cause of the stall, which was not found. The
+port is therefore not the cause of the stall, which was not found
+(section 5 later showed that there was no stall). The
 fallback legalization moved 19,450 cells.
 
 =================================  ==============  ==============
@@ -140,12 +141,39 @@ or delay cell. The switch inputs count there through their hold cells,
 and how the sign-off's electrical check judges them is seen only on a
 routed top.
 
-5 Open
+5 Where the shift repair's buffers went
+=======================================
+
+The resizer's table names only the worst endpoint, so sections 3 and 4
+read the 7,000 buffers after its 70th iteration as spent on
+``u_link_reset_sync.u_sync.stage1``. ``make buffer-roots`` (a study query,
+``scripts/buffer_roots.tcl``) later listed the buffers and delay cells of
+eco_5's database that grt_13's lacks, by the driver at the head of each
+one's chain::
+
+    new buffers  7139
+    drivers      7104
+    drivers with the most new buffers:
+           4  port link_rst_n
+           4  u_reset_pipeline.stage_rst_n\[2\]$_DFF_P_/QN
+           3  port scan_in[11]
+           3  port ring_rst_n
+
+The first stage of the synchronizer sits behind four of them (two hold
+buffers and two delay cells of the rounds after the limit). The others
+stand one or two to a driver over 7,104 drivers, mostly switch inputs and
+south registers: the repair raised endpoints that met hold but lay under
+its 25 ps margin, which the table's slack and total (both against zero)
+do not show. There was no stall on one endpoint. Whether sign-off needs
+that margin in shift mode is judged only on a routed top.
+
+6 Open
 ======
 
 The boundary skew of 40.3 ps is over the 30 ps target, and the switch
 inputs' hold buffers remain (7,580 at the tree of grt_13). The shift
-repair's stall was not explained. Detailed route, extraction and sign-off
+repair's 7,139 buffers serve a 25 ps margin whose need is not yet shown
+on a routed top. Detailed route, extraction and sign-off
 were not run on either build. The double-spacing rule and the M4 line
 wires beside the strips' via stacks (1,086 of 2,072 meet one on their
 track) are unchecked by the router.

@@ -68,9 +68,11 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
   (link_cluster_eco_5);
 - top slack, hold and slew rows, whose figures are link_cluster_route_5's
   until a routed top of the current flow is signed off;
-- the ECO's shift hold repair stalls on one reset synchronizer for about
-  7,000 buffers until its limit, and the switch inputs take hold buffers
-  from the tree on; neither cause is fixed (link_cluster_grt_12);
+- the ECO's shift hold repair adds 7,139 buffers, one or two to each of
+  7,104 drivers, for endpoints between 0 and its 25 ps margin (it does not
+  stall on one synchronizer, as once read); whether sign-off needs that
+  margin is not yet shown, and the switch inputs take hold buffers from
+  the tree on, a cause not fixed (link_cluster_grt_12);
 - port buffers: the current flow buffers the 4,136 line ports and the 60
   inputs with several loads, and a query of its ECO database finds every
   port on a single buffer or delay cell; the sign-off has not judged it
