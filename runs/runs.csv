@@ -74,3 +74,5 @@ link_cluster_grt_12,link_cluster,global route (new tree; port buffers),-12.0,-12
 link_cluster_eco_4,link_cluster,ECO on the global route of grt_12 (shift and func repair; ECO's own timing),15.8,0.0,13.1,,,8392.2,link_cluster_grt_12.rst
 link_cluster_grt_13,link_cluster,global route (port buffers at inputs with several loads),-17.2,-22.6,-1.8,0,,7782.5,link_cluster_grt_12.rst
 link_cluster_eco_5,link_cluster,ECO on the global route of grt_13 (ECO's own timing; not routed),10.3,0.0,12.9,,,8302.9,link_cluster_grt_12.rst
+link_cluster_route_6,link_cluster,detailed route and final stage of eco_5 (no routed ECO; project's clock report on the extraction),2.0,0.0,-7.5,,0,8302.9,link_cluster_route_6.rst
+link_cluster_signoff_6,link_cluster,sign-off in two parts on route_6 (slack and electrical fail; routing and clocks not judged),2.6,,-29.0,,,,link_cluster_route_6.rst

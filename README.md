@@ -8,7 +8,7 @@ per virtual lane, builds 512-byte flits with a CRC-32 trailer, keeps a
 The spine holds the register stations of the switch links, the registered
 south-edge boundary, the reset roots and the bridge of the register ring.
 
-<img src="runs/link_cluster_route.png" alt="link_cluster_route_5 final layout" width="360">
+<img src="runs/link_cluster_route_5.png" alt="link_cluster_route_5 final layout" width="360">
 
 **The design is not signed off.** `link_port` gives SIGNOFF PASS
 (link_port_signoff_6 on link_port_route_5, flow commit 17fddcf), built to
