@@ -86,7 +86,7 @@ TOP_ECO_SCRIPTS       = $(addprefix $(TOP_DIR)/,eco_shift.tcl eco.tcl eco_place.
                         constraints/link_cluster.shift.sdc mk/flow_eco.mk
 TOP_ROUTE_ECO_SCRIPTS = $(addprefix $(TOP_DIR)/,eco_route_names.tcl eco_route_ring.tcl eco_route.tcl \
                         eco_route_shift.tcl eco_route_detail.tcl eco_route_common.tcl eco_place.tcl net_names.tcl) \
-                        flow/scripts/extract_spef.tcl flow/scripts/net_wires.tcl \
+                        flow/scripts/extract_spef.tcl flow/scripts/net_wires.tcl flow/scripts/router_count.tcl \
                         constraints/link_cluster.shift.sdc mk/flow_eco_route.mk
 TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/net_names.tcl $(TOP_DIR)/clock_report.tcl
 
@@ -136,6 +136,12 @@ ifeq ($(TOP_ECO),1)
 	    -- $(RELEASE_MAKE) eco-link_cluster
 endif
 
+# The flow's detailed route returns whatever count it ends with, so the
+# top's route stage fails unless the router's report exists and holds no
+# violation (as flow/scripts/router_count.tcl does for the routed ECO)
+route_clean = test -f $(1) && ! grep -q 'violation type:' $(1) || \
+              { echo 'Error: the detailed route left violations or no report in $(1)'; exit 1; }
+
 # The ECO on the routed top routes every net again in its detailed route
 # (about three hours on 8 threads, link_cluster_eco_3). TOP_ROUTE_ECO=0
 # takes the routed top to the final stage as the detailed route left it.
@@ -150,7 +156,8 @@ rebuild-link_cluster: rebuild-link_cluster-eco
 	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) \
 	    -- bash -c "cp $(TOP_ROUTE_FROM).odb $(TOP_RESULTS_DIR)/5_1_grt.odb && \
 	                cp $(TOP_ROUTE_FROM).sdc $(TOP_RESULTS_DIR)/5_1_grt.sdc && \
-	                $(RELEASE_MAKE) route-link_cluster"
+	                $(RELEASE_MAKE) route-link_cluster && \
+	                $(call route_clean,$(TOP_WORK_DIR)/reports/asap7/link_cluster/base/5_route_drc.rpt)"
 ifeq ($(TOP_ROUTE_ECO),1)
 	$(STAGE) top-route-eco $(TOP_WORK_DIR)/routed_eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
 	    $(TOP_ROUTE_ECO_SCRIPTS) \
@@ -173,7 +180,7 @@ signoff-link_port signoff-link_cluster: signoff-%:
 # Flat timing reads both sign-off runs' layouts and parasitics
 own-checks: check-xprop check-latency check-vt check-floorplan \
             check-scan-link_port check-scan-link_cluster bus-plan check-top-drop \
-            check-net-names-guard latency-ports latency-ports-gate
+            check-net-names-guard check-router-count-guard latency-ports latency-ports-gate
 	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(PORT_WORK)/final.odb
 	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(TOP_WORK_DIR)/final.odb
 	$(MAKE) --no-print-directory flat-timing

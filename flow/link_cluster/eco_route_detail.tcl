@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ROOT)/flow/link_cluster/eco_route_common.tcl
 source $::env(ROOT)/flow/scripts/net_wires.tcl
+source $::env(ROOT)/flow/scripts/router_count.tcl
 load_design 5_6_eco_shift.odb 5_6_eco_edit.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -67,12 +68,21 @@ proc ::eco_detailed_route {block report route_args} {
 }
 
 ::eco_detailed_route $block $::env(REPORTS_DIR)/5_6_eco_drc.rpt $route_args
+set route_report $::env(REPORTS_DIR)/5_6_eco_drc.rpt
 
 # Antenna rounds as in the flow's detailed route
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
     if {![repair_antennas]} break
     ::eco_detailed_route $block $::env(REPORTS_DIR)/5_6_eco_drc_antenna.rpt $route_args
+    set route_report $::env(REPORTS_DIR)/5_6_eco_drc_antenna.rpt
 }
+
+# The router's own count after its last run must be zero. A route that
+# ends with violations is written for study and stops the stage.
+if {[::router_violations $route_report] > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_6_eco_violations.odb
+}
+::require_clean_route $route_report "routed ECO"
 check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
 
 set open [nets_without_wire $block]
