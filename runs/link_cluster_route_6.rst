@@ -135,4 +135,41 @@ own timing at SS and FF:
 
 Its first detailed route was killed by the kernel for lack of memory
 (21.2 GB resident) while the sign-off parts of section 4 ran beside it.
-The stage was started again alone.
+The stage was started again alone and repeated every figure above. Its
+detailed session routes the top globally afresh and then runs the
+detailed route on the database that still holds the old wires. That
+route stopped once on DRT-1231 (``u_south1.u_tx.beat_data_out[174]``'s
+SE pin), cleared that cell's four wires and started again, and then
+stalled:
+
+=========  ======  ======  ======  ======  ======  =============
+Iteration  0       1       2       3       4       5 to 16
+=========  ======  ======  ======  ======  ======  =============
+markers    28,827  12,510  12,398  11,876  11,873  11,873 each
+=========  ======  ======  ======  ======  ======  =============
+
+The 11,873 markers (5,893 shorts, 3,297 end-of-line keep-outs, 1,182
+spacing, 675 end-of-line spacing, 659 cut spacing, 167 cut shorts) lie
+mostly on M3 in the spine. A query of the 300 first signal nets that they
+name found 294 with the same wire, by length and count, as in route_6:
+the router left the old wires of nets that the ECO did not touch in
+place, while the fresh global route had given them new guides. The stage
+nevertheless passed, since ``detailed_route`` returns normally whatever
+count it ends with, and wrote ``routed_eco.odb``; that database was
+taken out of the build and its stamp removed.
+
+Two changes followed (commits 5493d89 and the next):
+
+- a router-count guard (``flow/scripts/router_count.tcl``): the routed
+  ECO stops with FLW-1189 unless the router's last report exists and
+  holds no marker, and the top's route stage checks its own report the
+  same way. ``make check-router-count-guard`` passes an empty report and
+  fails on three markers of this run's report and on a missing report;
+  with the guard's count disabled it fails;
+- the detailed session destroys every signal net's wire after its fresh
+  global route (62,701 wires), so that the route starts from the guides
+  alone, as the flow's own route did.
+
+The detailed session alone was then run again by hand on the stage's
+saved ECO database (``5_6_eco_shift.odb``) with the second change; its
+outcome is in section 6.

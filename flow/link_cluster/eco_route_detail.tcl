@@ -18,6 +18,21 @@ set block [ord::get_db_block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route_detail.rpt
 
+# Every signal net's wire is destroyed, so that the detailed route starts
+# from the fresh guides alone. On link_cluster_route_6 the route kept the
+# old wires of the nets that the ECO did not touch: it ended at 11,873
+# markers, and 294 of 300 nets named in them had the same wire as before.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 1192 "$destroyed signal wires destroyed ahead of the detailed route"
+
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
