@@ -173,3 +173,39 @@ Two changes followed (commits 5493d89 and the next):
 The detailed session alone was then run again by hand on the stage's
 saved ECO database (``5_6_eco_shift.odb``) with the second change; its
 outcome is in section 6.
+
+6 Routed ECO, second detailed route
+===================================
+
+The detailed session of the routed ECO (``eco_route_detail.tcl`` with
+the change of section 5, run by hand through the flow's ``run`` target
+on 8 threads from ``5_6_eco_shift.odb``) destroyed 62,701 signal wires
+after its fresh global route and routed clean in 1 h 09 min for the
+session:
+
+=========  ======  =====  =====  ===  ===  ===
+Iteration  0       1      2      3    4    5
+=========  ======  =====  =====  ===  ===  ===
+markers    17,154  2,270  1,381  114  7    0
+=========  ======  =====  =====  ===  ===  ===
+
+No DRT-1231 stop occurred. The guard logged ``[INFO FLW-1191] routed
+ECO: the detailed route ended with 0 violations``; the antenna check
+found no net or pin violation, and every signal net with two or more pins
+has a wire. Wire length 1,664,028 um, 541,955 vias. The database was
+copied to ``routed_eco.odb`` as the stage does, but the stage itself was
+not run again after its script changed, so it has no stamp: ``make
+rebuild-link_cluster`` runs the whole stage again (about 1 h 25 min)
+before the final stage. The final stage, extraction and sign-off of this
+database were not run in this session.
+
+7 Open
+======
+
+- The final stage and sign-off of the routed ECO's layout, from a run of
+  the whole stage.
+- DRC, LVS, routing and clock checks, gate-level simulation and the
+  project's own checks on a layout of the current flow.
+- Boundary skew 47.5 ps against the 30 ps target; mean insertion 526.5 ps
+  against about 300 ps.
+- The ``ir`` row: one terminal per partition pin rectangle.

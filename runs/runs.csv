@@ -76,3 +76,4 @@ link_cluster_grt_13,link_cluster,global route (port buffers at inputs with sever
 link_cluster_eco_5,link_cluster,ECO on the global route of grt_13 (ECO's own timing; not routed),10.3,0.0,12.9,,,8302.9,link_cluster_grt_12.rst
 link_cluster_route_6,link_cluster,detailed route and final stage of eco_5 (no routed ECO; project's clock report on the extraction),2.0,0.0,-7.5,,0,8302.9,link_cluster_route_6.rst
 link_cluster_signoff_6,link_cluster,sign-off in two parts on route_6 (slack and electrical fail; routing and clocks not judged),2.6,,-29.0,,,,link_cluster_route_6.rst
+link_cluster_eco_6,link_cluster,routed ECO of route_6 (own timing on the extraction; first route kept old wires and stalled at 11873 markers; second from fresh guides routed clean; not yet final),23.8,0.0,5.0,,0,,link_cluster_route_6.rst

@@ -19,7 +19,7 @@ commit 75991d3). Sign-off in parts (link_cluster_signoff_6) passes setup,
 the port buffers, power, placement, grid, macros and the logic checks, and
 fails on one func hold endpoint, shift hold into and out of the ring bridge
 and 137 slew pins, which the routed ECO repairs in its own timing; that
-ECO's detailed route is not yet clean. DRC, LVS, routing and clock checks
+ECO now routes clean, but its final stage and sign-off are not yet run. DRC, LVS, routing and clock checks
 were not run on route_6. Every figure below names the run and the commit
 whose flow made it.
 
@@ -65,8 +65,9 @@ hand-off views, whose figures are still link_cluster_route_5's.
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - the top's routed ECO: in its own timing it meets func and shift hold and
-  repairs slew, but its detailed route kept old wires and stalled at 11,873
-  markers; a route from fresh guides alone is the fix under trial
+  repairs slew; its first detailed route kept old wires and stalled at
+  11,873 markers, and a second from fresh guides alone routed clean in
+  1 h 09 min, but its final stage and sign-off are not yet run
   (link_cluster_route_6, sections 5 and 6);
 - top hold (func -7.5 ps FF, shift -29.0 ps) and slew (137 pins) on route_6;
 - the tree: 526.5 ps of mean insertion (target about 300 ps) and 47.5 ps of
