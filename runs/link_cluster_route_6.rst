@@ -180,7 +180,7 @@ outcome is in section 6.
 The detailed session of the routed ECO (``eco_route_detail.tcl`` with
 the change of section 5, run by hand through the flow's ``run`` target
 on 8 threads from ``5_6_eco_shift.odb``) destroyed 62,701 signal wires
-after its fresh global route and routed clean in 1 h 09 min for the
+after its fresh global route and routed clean in about 1 h 11 min for the
 session:
 
 =========  ======  =====  =====  ===  ===  ===

@@ -67,7 +67,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - the top's routed ECO: in its own timing it meets func and shift hold and
   repairs slew; its first detailed route kept old wires and stalled at
   11,873 markers, and a second from fresh guides alone routed clean in
-  1 h 09 min, but its final stage and sign-off are not yet run
+  about 1 h 11 min, but its final stage and sign-off are not yet run
   (link_cluster_route_6, sections 5 and 6);
 - top hold (func -7.5 ps FF, shift -29.0 ps) and slew (137 pins) on route_6;
 - the tree: 526.5 ps of mean insertion (target about 300 ps) and 47.5 ps of
