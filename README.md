@@ -19,9 +19,9 @@ commit 75991d3). Sign-off in parts (link_cluster_signoff_6) passes setup,
 the port buffers, power, placement, grid, macros and the logic checks, and
 fails on one func hold endpoint, shift hold into and out of the ring bridge
 and 137 slew pins, which the routed ECO repairs in its own timing; that
-ECO now routes clean, but its final stage and sign-off are not yet run. DRC, LVS, routing and clock checks
-were not run on route_6. Every figure below names the run and the commit
-whose flow made it.
+ECO now routes clean, but its final stage and sign-off are not yet run.
+DRC, LVS, routing and clock checks were not run on route_6. Every figure
+below names the run and the commit whose flow made it.
 
 ## Targets and results
 
