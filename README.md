@@ -90,8 +90,10 @@ and 11 threads. From clean clones it passed 9 of 9 on 77ece77 in 1,049 s, on
 63bbe3c in 1,046 s and on 821a225 in 1,119 s (18.7 min), each with top
 flow runs beside it, on 59bdc32 in 937 s alone, on 75991d3 in 935 s
 with the top's final stage beside it, and on 620de03 (the last state that
-changes a script or a sign-off file) in 1,098 s alone, against an aim of
-20 minutes.
+changes a script) in 1,098 s alone, against an aim of 20 minutes. Later
+commits change run records, the README and the text of two pending rows,
+after which the lock and design checks of both levels were run again and
+passed.
 
 | Target | Does |
 |---|---|
