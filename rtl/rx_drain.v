@@ -123,9 +123,9 @@ module rx_drain #(
         read_lane <= request_lane;
     end
 
-    // A loopback beat wins over a slot already read from the pool. The two
-    // meet only in the first two cycles after loopback is set, and the slot
-    // is then lost, because a looped beat must never be.
+    // A looped beat and a slot read from the pool never meet: the ingress
+    // loops a beat only from the third cycle of loopback, and a read in
+    // flight here was asked for before the drain saw loopback.
     always @(posedge clk) begin
         if (!rst_n) begin
             sw_rx_valid <= 1'b0;

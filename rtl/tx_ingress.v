@@ -78,11 +78,31 @@ module tx_ingress #(
 
     wire accept = port_valid & link_up & ({29'd0, port_lane} < LANES);
 
-    assign stage_write_valid = accept & ~loopback;
+    // Beats are looped from the third cycle in which loopback is set. The
+    // drain stops asking the pool for slots in the cycle after it sees
+    // loopback, and a slot asked for before reaches sw_rx two cycles
+    // after the request, so a looped beat never meets a slot read from
+    // the pool. A beat accepted in the first two cycles of the bit is
+    // staged, as before the bit was set. Clearing the bit stops the loop
+    // in the same cycle, and the drain's first read after it reaches
+    // sw_rx two cycles later.
+    reg [1:0] loopback_held;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            loopback_held <= 2'b00;
+        end else begin
+            loopback_held <= {loopback_held[0], loopback};
+        end
+    end
+
+    wire loop_on = loopback & loopback_held[0] & loopback_held[1];
+
+    assign stage_write_valid = accept & ~loop_on;
     assign stage_write_lane  = port_lane;
     assign stage_write_data  = port_data;
 
-    assign loop_valid = accept & loopback;
+    assign loop_valid = accept & loop_on;
     assign loop_lane  = port_lane;
     assign loop_data  = port_data;
 
