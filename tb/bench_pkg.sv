@@ -258,7 +258,11 @@ package bench_pkg;
     int unsigned rx_next        [PORTS][LANES];
     int unsigned delivered      [PORTS];
     int unsigned delivered_lane [PORTS][LANES];
+    int unsigned delivered_at   [PORTS];
     int unsigned lost           [PORTS];
+
+    // Slots that came back to their own switch through the loopback
+    bit          looped         [PORTS][LANES][HISTORY];
 
     // Restarts and resets that may lose slots towards a port
     int unsigned event_count    [PORTS];
@@ -304,6 +308,7 @@ package bench_pkg;
 
     function automatic void record_send(int port, int lane, int unsigned seq);
         sent_cycle[port][lane][seq % HISTORY] = cycle;
+        looped[port][lane][seq % HISTORY]     = 1'b0;
     endfunction
 
     // A slot delivered on sw<port>_rx
@@ -340,7 +345,15 @@ package bench_pkg;
             mismatch($sformatf("port %0d: slot of lane %0d seq %0d delivered on lane %0d",
                                port, lane, seq, pin_lane));
         end
+        if (looped[source][lane][seq % HISTORY]) begin
+            mismatch($sformatf("port %0d lane %0d: seq %0d came over the line, but port %0d had already looped it back",
+                               port, lane, seq, source));
+            return;
+        end
         expected = rx_next[port][lane];
+        while (expected < seq && looped[source][lane][expected % HISTORY]) begin
+            expected++;
+        end
         if (seq < expected) begin
             mismatch($sformatf("port %0d lane %0d: expected seq %0d, got seq %0d again (duplicate or reorder)",
                                port, lane, expected, seq));
@@ -365,6 +378,7 @@ package bench_pkg;
         rx_next[port][lane] = seq + 1;
         delivered[port]++;
         delivered_lane[port][lane]++;
+        delivered_at[port] = cycle;
         if (port == watch_port && lane == watch_lane && seq == watch_seq && watch_cycle == 0) begin
             watch_cycle = cycle;
         end
@@ -374,20 +388,30 @@ package bench_pkg;
     function automatic void check_all_delivered();
         int          source;
         int unsigned missing;
+        int unsigned first;
         for (int port = 0; port < PORTS; port++) begin
             source = port ^ 1;
             for (int lane = 0; lane < LANES; lane++) begin
-                if (rx_next[port][lane] < tx_seq[source][lane]) begin
-                    missing = tx_seq[source][lane] - rx_next[port][lane];
+                first = rx_next[port][lane];
+                while (first < tx_seq[source][lane] && looped[source][lane][first % HISTORY]) begin
+                    first++;
+                end
+                if (first < tx_seq[source][lane]) begin
+                    missing = tx_seq[source][lane] - first;
+                    if (missing < HISTORY) begin
+                        for (int unsigned seq = first; seq < tx_seq[source][lane]; seq++) begin
+                            missing -= looped[source][lane][seq % HISTORY] ? 1 : 0;
+                        end
+                    end
                     if (missing >= HISTORY ||
-                        !loss_allowed(port, sent_cycle[source][lane][rx_next[port][lane] % HISTORY],
+                        !loss_allowed(port, sent_cycle[source][lane][first % HISTORY],
                                       sent_cycle[source][lane][(tx_seq[source][lane] - 1) % HISTORY], missing)) begin
                         mismatch($sformatf("port %0d lane %0d: %0d slots sent from port %0d never arrived, first seq %0d",
-                                           port, lane, missing, source, rx_next[port][lane]));
+                                           port, lane, missing, source, first));
                     end
                     else if (tx_seq[source][lane] - 1 >= protect_from[port][lane]) begin
                         mismatch($sformatf("port %0d lane %0d: %0d slots sent from port %0d never arrived, first seq %0d, after the restart from seq %0d on",
-                                           port, lane, missing, source, rx_next[port][lane], protect_from[port][lane]));
+                                           port, lane, missing, source, first, protect_from[port][lane]));
                     end
                 end
             end
@@ -409,6 +433,17 @@ package bench_pkg;
     int unsigned markers_left    [PORTS];
     int unsigned marker_min      [PORTS];
     int unsigned marker_max      [PORTS];
+
+    // Credits and entries as each switch holds them; grants can be stopped
+    int unsigned credits_held        [PORTS][LANES];
+    int unsigned entries_outstanding [PORTS][LANES];
+    bit          grants_held         [PORTS];
+
+    // Looped slots, and the drain around the first one after loop_armed
+    int unsigned looped_count        [PORTS];
+    bit          loop_armed          [PORTS];
+    int unsigned loop_first_gap      [PORTS];
+    int unsigned loop_first_drained  [PORTS];
 
     // ==================================================================
     // Switch-side taps
@@ -500,8 +535,10 @@ package bench_pkg;
         foreach (protect_from[i]) protect_from[i]     = '{default: 32'hFFFF_FFFF};
         foreach (tx_seq[i]) tx_seq[i]                 = '{default: 0};
         foreach (sent_cycle[i, j]) sent_cycle[i][j]   = '{default: 0};
+        foreach (looped[i, j]) looped[i][j]           = '{default: 0};
         foreach (rx_next[i]) rx_next[i]               = '{default: 0};
         delivered                                     = '{default: 0};
+        delivered_at                                  = '{default: 0};
         foreach (delivered_lane[i]) delivered_lane[i] = '{default: 0};
         lost                                          = '{default: 0};
         event_count                                   = '{default: 0};
@@ -517,6 +554,15 @@ package bench_pkg;
         markers_left                                  = '{default: 0};
         marker_min                                    = '{default: 32'hFFFF_FFFF};
         marker_max                                    = '{default: 0};
+        foreach (credits_held[i]) credits_held[i]     = '{default: 0};
+        foreach (entries_outstanding[i]) begin
+            entries_outstanding[i] = '{default: 0};
+        end
+        grants_held                                   = '{default: 0};
+        looped_count                                  = '{default: 0};
+        loop_armed                                    = '{default: 0};
+        loop_first_gap                                = '{default: 0};
+        loop_first_drained                            = '{default: 0};
         foreach (tap_toggle[i, j]) tap_toggle[i][j]   = '{default: 32'hFFFF_FFFF};
         flits_new                                     = '{default: 0};
         slots_new                                     = '{default: 0};

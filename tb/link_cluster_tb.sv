@@ -261,8 +261,10 @@ module link_cluster_tb;
         repeat (count) @(posedge link_clk);
     endtask
 
+    // +one_way_delay=N replaces the run's own channel delay
     task automatic configure(int unsigned delay, bit pace, int unsigned depth, bit [7:0] lanes);
         one_way_delay = delay;
+        void'($value$plusargs("one_way_delay=%d", one_way_delay));
         for (int port = 0; port < PORTS; port++) begin
             paced[port]          = pace;
             tx_lanes[port]       = lanes;
@@ -1122,6 +1124,157 @@ module link_cluster_tb;
         expect_no_restarts();
     endtask
 
+    // ------------------------------------------------------------------
+    // Loopback set and cleared while the drain sends
+    // ------------------------------------------------------------------
+
+    // Each round the far switch sends a burst on lanes 0 and 5, as many
+    // slots as the near switch has entries there, and stops. CONTROL bit 0
+    // of the near port is set while the burst drains and cleared again,
+    // while the near switch sends a slot in every cycle that it has a
+    // credit for. A looped slot comes back to the switch that sent it, and
+    // every other one must cross the line.
+    localparam int DRAIN_ROUNDS   = 32;
+    localparam int DRAIN_BURST    = 24;
+    localparam int DRAIN_SEED     = 25;
+    localparam int near_ports [2] = '{0, 7};
+
+    int unsigned drain_met [PORTS];
+
+    task automatic run_loopback_drain();
+        int          near;
+        int unsigned unfilled;
+
+        configure(128, 1'b0, 128, 8'h00);
+        foreach (near_ports[i]) begin
+            near = near_ports[i];
+            tx_lanes[near]     = 8'hFF;
+            tx_lanes[near ^ 1] = 8'h21;
+            tx_stop[near ^ 1]  = '{default: 0};
+            for (int lane = 0; lane < LANES; lane++) begin
+                rx_depth[near][lane] = (lane == 0 || lane == 5) ? DRAIN_BURST : 4;
+            end
+        end
+        drain_met = '{default: 0};
+        bring_up();
+        set_traffic(1'b1);
+
+        for (int round = 0; round < DRAIN_ROUNDS; round++) begin
+            loopback_round(near_ports[round % 2], round);
+        end
+
+        // A write that meets the drain is one whose first looped slot
+        // follows a slot from the pool by at most two cycles, with slots
+        // of the burst still to drain after it
+        foreach (near_ports[i]) begin
+            near = near_ports[i];
+            $display("port %0d: %0d of %0d writes met the drain, %0d slots looped back",
+                     near, drain_met[near], DRAIN_ROUNDS / 2, looped_count[near]);
+            if (drain_met[near] < DRAIN_ROUNDS * 3 / 8) begin
+                mismatch($sformatf("port %0d: only %0d of %0d writes of CONTROL bit 0 met the drain",
+                                   near, drain_met[near], DRAIN_ROUNDS / 2));
+            end
+        end
+
+        // Staging credits all back once the near switches stop
+        foreach (near_ports[i]) begin
+            tx_enable[near_ports[i]] = 1'b0;
+        end
+        wait_cycles(4 * one_way_delay + 800);
+        foreach (near_ports[i]) begin
+            near = near_ports[i];
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (credits_held[near][lane] != STAGING_DEPTH) begin
+                    mismatch($sformatf("port %0d lane %0d: the switch holds %0d staging credits, expected %0d",
+                                       near, lane, credits_held[near][lane], STAGING_DEPTH));
+                end
+            end
+        end
+
+        // With grants stopped the far port spends every credit it holds,
+        // which must fill every entry that the near switch has granted
+        foreach (near_ports[i]) begin
+            near = near_ports[i];
+            grants_held[near]  = 1'b1;
+            tx_lanes[near ^ 1] = 8'hFF;
+            tx_stop[near ^ 1]  = '{default: 32'hFFFF_FFFF};
+        end
+        wait_cycles(4 * one_way_delay + 800);
+        foreach (near_ports[i]) begin
+            near     = near_ports[i];
+            unfilled = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (entries_outstanding[near][lane] != 0) begin
+                    mismatch($sformatf("port %0d lane %0d: %0d switch entries granted and never filled",
+                                       near, lane, entries_outstanding[near][lane]));
+                end
+                unfilled += entries_outstanding[near][lane];
+            end
+            $display("port %0d: %0d switch entries left unfilled with grants stopped", near, unfilled);
+            tx_enable[near ^ 1] = 1'b0;
+            grants_held[near]   = 1'b0;
+        end
+
+        // Slots still staged in the far ports go out as grants resume
+        foreach (near_ports[i]) begin
+            wait_until_delivered(near_ports[i], near_ports[i] ^ 1, 4000);
+        end
+        finish_traffic();
+        expect_no_restarts();
+    endtask
+
+    task automatic loopback_round(int near, int round);
+        int          far;
+        int unsigned slots_before;
+        int unsigned landed_before;
+        int unsigned looped_before;
+        int unsigned start;
+        int unsigned delay;
+        int unsigned hold;
+
+        far = near ^ 1;
+        wait_until_delivered(near, far, 4 * one_way_delay + 800);
+
+        // Relayed credits back at the far port before the next burst
+        wait_cycles(one_way_delay + 100);
+        slots_before    = slots_new[far];
+        landed_before   = data_landed[near];
+        looped_before   = looped_count[near];
+        tx_stop[far][0] = tx_seq[far][0] + DRAIN_BURST;
+        tx_stop[far][5] = tx_seq[far][5] + DRAIN_BURST;
+        start           = cycle;
+        while (slots_new[far] != slots_before + 2 * DRAIN_BURST && cycle - start < 1000) begin
+            @(posedge link_clk);
+        end
+        if (slots_new[far] != slots_before + 2 * DRAIN_BURST || data_landed[near] != landed_before) begin
+            mismatch($sformatf("port %0d: burst of round %0d not sent in full before it landed", far, round));
+        end
+
+        // Set at a random point of the drain, hold, clear
+        while (data_landed[near] == landed_before && cycle - start < 2000) begin
+            @(posedge link_clk);
+        end
+        delay = scramble(DRAIN_SEED ^ (round << 8)) % 24;
+        hold  = scramble(DRAIN_SEED ^ (round << 8) ^ 1) % 120;
+        wait_cycles(delay);
+        loop_armed[near] = 1'b1;
+        u_ring.must_write(near, CONTROL, 32'h1);
+        wait_cycles(hold);
+        u_ring.must_write(near, CONTROL, 32'h0);
+        wait_until_delivered(near, far, 1000);
+
+        if (loop_armed[near] || looped_count[near] == looped_before) begin
+            mismatch($sformatf("port %0d: no slot looped back in round %0d", near, round));
+            return;
+        end
+        if (loop_first_gap[near] <= 2 && delivered[near] > loop_first_drained[near]) begin
+            drain_met[near]++;
+        end
+        $display("round %2d port %0d: write %3d cycles after landing, first looped slot %0d cycles after a drained one, %2d slots drained after it, %3d looped",
+                 round, near, delay, loop_first_gap[near], delivered[near] - loop_first_drained[near],
+                 looped_count[near] - looped_before);
+    endtask
+
     // Each marker beat flips every bit that the one before it set, and its
     // first toggle is timed at both ends of each direction
     task automatic run_latency_ports();
@@ -1878,20 +2031,21 @@ module link_cluster_tb;
         build_crc_table();
         check_vectors();
         case (test_name)
-            "workload":      run_workload();
-            "one_lane":      run_one_lane();
-            "paced":         run_paced();
-            "crc_error":     run_crc_error();
-            "replay_errors": run_replay_errors();
-            "link_reset":    run_link_reset();
-            "ring_reset":    run_ring_reset();
-            "switch_reset":  run_switch_reset();
-            "latency":       run_latency();
-            "latency_ports": run_latency_ports();
-            "registers":     run_registers();
-            "holds":         run_holds();
-            "startup":       run_startup();
-            default:         mismatch($sformatf("no run named %s", test_name));
+            "workload":       run_workload();
+            "one_lane":       run_one_lane();
+            "paced":          run_paced();
+            "crc_error":      run_crc_error();
+            "replay_errors":  run_replay_errors();
+            "link_reset":     run_link_reset();
+            "ring_reset":     run_ring_reset();
+            "switch_reset":   run_switch_reset();
+            "latency":        run_latency();
+            "loopback_drain": run_loopback_drain();
+            "latency_ports":  run_latency_ports();
+            "registers":      run_registers();
+            "holds":          run_holds();
+            "startup":        run_startup();
+            default:          mismatch($sformatf("no run named %s", test_name));
         endcase
         finish_run();
     end

@@ -26,7 +26,8 @@ module switch_model
     output logic [2:0]   rx_credit_lane
 );
 
-    localparam int DRAIN_STOP = 10;
+    localparam int DRAIN_STOP  = 10;
+    localparam int LOOP_CYCLES = 7;
 
     int unsigned tx_credits       [LANES];
     int unsigned tx_sent_since_up [LANES];
@@ -77,6 +78,43 @@ module switch_model
         latency_max[PORT] = (latency > latency_max[PORT]) ? latency : latency_max[PORT];
         latency_count[PORT]++;
         void'(probes.pop_front());
+    endfunction
+
+    // A slot that carries this port's own number was looped in the
+    // partition. It must be one that this switch sent and that has neither
+    // come back before nor crossed the line, and it must take the loopback's
+    // fixed delay, which also keeps the looped slots in the order sent.
+    function automatic void check_looped_slot();
+        int          lane;
+        int unsigned seq;
+        int unsigned latency;
+        lane = slot_lane(rx_data);
+        seq  = slot_seq(rx_data);
+        if (lane != rx_lane || seq >= tx_seq[PORT][lane] || tx_seq[PORT][lane] - seq >= HISTORY) begin
+            mismatch($sformatf("port %0d: looped slot of lane %0d seq %0d on lane %0d, not one that this switch sent",
+                               PORT, lane, seq, rx_lane));
+            return;
+        end
+        if (looped[PORT][lane][seq % HISTORY]) begin
+            mismatch($sformatf("port %0d lane %0d: seq %0d looped back twice", PORT, lane, seq));
+            return;
+        end
+        if (seq < rx_next[PORT ^ 1][lane]) begin
+            mismatch($sformatf("port %0d lane %0d: seq %0d looped back after port %0d had taken seq %0d over the line",
+                               PORT, lane, seq, PORT ^ 1, rx_next[PORT ^ 1][lane] - 1));
+        end
+        latency = cycle - sent_cycle[PORT][lane][seq % HISTORY] - 2;
+        if (latency != LOOP_CYCLES) begin
+            mismatch($sformatf("port %0d lane %0d: seq %0d looped back in %0d cycles, expected %0d",
+                               PORT, lane, seq, latency, LOOP_CYCLES));
+        end
+        looped[PORT][lane][seq % HISTORY] = 1'b1;
+        looped_count[PORT]++;
+        if (loop_armed[PORT]) begin
+            loop_armed[PORT]         = 1'b0;
+            loop_first_gap[PORT]     = cycle - delivered_at[PORT];
+            loop_first_drained[PORT] = delivered[PORT];
+        end
     endfunction
 
     // A marker beat uses a staging credit like any other and carries no
@@ -178,6 +216,9 @@ module switch_model
             else if (slot_mark(rx_data) == LOOP_MARK && slot_intact(rx_data)) begin
                 check_loopback();
             end
+            else if (slot_mark(rx_data) == SLOT_MARK && slot_intact(rx_data) && slot_port(rx_data) == PORT) begin
+                check_looped_slot();
+            end
             else if (!rx_ready || !link_up) begin
                 beats_discarded[PORT]++;
 
@@ -206,7 +247,7 @@ module switch_model
         // ==============================================================
 
         rx_credit_valid <= 1'b0;
-        if (link_up) begin
+        if (link_up && !grants_held[PORT]) begin
             chosen = -1;
             for (int step_index = 0; step_index < LANES; step_index++) begin
                 lane = (grant_pointer + step_index) % LANES;
@@ -268,6 +309,10 @@ module switch_model
 
         probes_left[PORT]  = probes.size();
         markers_left[PORT] = markers.size();
+        for (int l = 0; l < LANES; l++) begin
+            credits_held[PORT][l]        = tx_credits[l];
+            entries_outstanding[PORT][l] = rx_outstanding[l];
+        end
         ready_low_cycles   = rx_ready ? 0 : ready_low_cycles + 1;
         rx_ready <= !switch_reset[PORT];
     end
