@@ -177,6 +177,9 @@ c + 5          partition         relayed count R[5] is one higher and goes into
                                  the next trailer that is built
 =============  ================  ================================================
 
+The cycle in which a trailer is built is given in Ischitella-LL Link-Layer
+Cluster: Specification, section 5.1.
+
 4.2 Ready and restart
 ---------------------
 
@@ -352,8 +355,9 @@ the bridge idle. While the outer ring has empty slots, the response of a taken
 access leaves within 20 ring cycles of the cycle in which the request was on
 ``ring_in``. An error after the 64-cycle timeout of the link half leaves within
 26 ring cycles, and an access caught by a link reset is answered within 26 ring
-cycles after ``link_rst_n`` rises. These bounds include one extra cycle for
-each synchronizer crossing.
+cycles after ``link_rst_n`` rises. These bounds hold at the clocks of
+Ischitella-LL Link-Layer Cluster: Specification, section 2, and include one
+extra cycle for each synchronizer crossing.
 
 The following table shows a read of ``TX_FLITS`` (address 0x04) of port 5
 with tag 1, on ``ring_clk``. Cycles marked "about" depend on the phase of the
@@ -470,9 +474,38 @@ The rules by which the counters count are given in Ischitella-LL Link-Layer
 Cluster: Specification, section 6.4.
 
 With ``CONTROL`` bit 0 set, a beat driven on ``sw<k>_tx_*`` in cycle -1
-appears on ``sw<k>_rx_*`` in cycle 7. The drain waits meanwhile, so the far
-port must send no data flits while the loopback is set. The latency run keeps
-the partner port's switch idle.
+appears on ``sw<k>_rx_*`` in cycle 7 instead of being staged, and its staging
+credit is returned. The drain waits meanwhile, so the far port must send no
+data flits while the loopback is set. Slots that it sent before the write stay
+in the pool and drain once the bit is cleared. The latency run keeps the
+partner port's switch idle.
+
+The following table gives the cycles in which a write to ``CONTROL`` bit 0
+takes effect at the top's pins. Cycle 0 is the first cycle in which the new
+value holds, which is the cycle given for the node's up path in the table of
+section 6.3. Beats driven before the first looped-back beat are staged and sent
+on the line as usual.
+
+=====  =====  =========  =========================================================
+Write  Cycle  Place      Event
+=====  =====  =========  =========================================================
+set    -3     top        switch drives the last beat that is staged
+set    -2     top        switch drives the first beat that is looped back
+set    0      partition  ``CONTROL`` bit 0 is 1, response leaves on
+                         ``ring_up_out_*``
+set    5      top        last slot that the drain read from the pool, if any, on
+                         ``sw<k>_rx_*``
+set    6      top        beat of cycle -2 on ``sw<k>_rx_*``
+clear  -5     top        switch drives the last beat that is looped back
+clear  -4     top        switch drives the first beat that is staged
+clear  0      partition  ``CONTROL`` bit 0 is 0, response leaves on
+                         ``ring_up_out_*``
+clear  3      top        beat of cycle -5 on ``sw<k>_rx_*``
+clear  6      top        first slot from the pool on ``sw<k>_rx_*``
+=====  =====  =========  =========================================================
+
+At the partition's pins, ``sw_tx_*`` sees each beat three cycles later and
+``sw_rx_*`` three cycles earlier (section 4.1).
 
 7 Resets at the ports
 =====================
@@ -510,9 +543,12 @@ edge t+4+T          first line beat whose flit can be taken, if it is the
 A flit whose trailer is sampled up to edge t+3+T is freed unread. When both
 ends of a line are reset together, each takes the other's init flit just
 after its quiet time and then waits for the other's init flit with
-``init_rx`` set. Both ends are up T + D/2 + 24 cycles after edge t, with D
-the channel round trip. At the reset value of T this is 1,176 cycles for a
-256-cycle round trip and 1,303 cycles for a 510-cycle round trip.
+``init_rx`` set. With T at its reset value and both lines taking every beat,
+both ends are up at most T + D/2 + 39 cycles after edge t, with D the
+channel round trip (half of it each way). Because init flits arrive every
+16 cycles, this is T + D/2 + 23 cycles, or 16 more when D/2 mod 16 is 11
+to 14. It is 1,175 cycles for a 256-cycle round trip and 1,302 cycles for a
+510-cycle round trip.
 
 A switch beat driven in the first cycles after ``link_rst_n`` rises, up to
 cycle t + 3, is discarded, earns no credit and is never delivered. The switch
@@ -552,7 +588,8 @@ cycle u + 40        latest cycle in which the bridge opens, while
 The first frame taken after the reset passes if it is for another cluster, and
 is answered in its own slot with an error if it is for this cluster, because
 the bridge opens only after its flush handshake. Requests that arrive before
-the bridge opens get the same error. An access that the bridge held when the
+the bridge opens get the same error. The bound of u + 40 holds at the clocks
+of Ischitella-LL Link-Layer Cluster: Specification, section 2. An access that the bridge held when the
 reset took effect gets no response, and no response to it ever leaves the
 cluster after the reset.
 
@@ -584,22 +621,28 @@ address or resource, or says that the order is free.
        changes
      - Order free. The read returns the value from just before or just after
        the change.
-   * - Ring write to ``REPLAY_TIMEOUT`` while a timeout or a quiet time runs
+   * - Ring write to ``REPLAY_TIMEOUT`` while a timeout, a quiet time or a
+       NAK's outstanding time runs
      - Intervals that start after the write use the new value. Whether the
        running interval uses the old or the new value is free.
    * - Ring write to ``CONTROL`` bit 0 while beats arrive
      - Each beat is either looped back or staged, never both and never lost.
-       Which one for the beat in the port flop in the cycle of the write is
-       free.
+       The beats that the port flops take in the first two cycles in which
+       the bit is set are staged, and the loopback starts with the beat
+       taken in the third. The beat taken in the first cycle in which the
+       bit is clear is staged. Section 6.4 gives the cycles at the pins.
    * - Acknowledge and NAK in one trailer
      - The acknowledge is applied first. The NAK is then judged against the
        window that remains, so a NAK for a flit that the same acknowledge
        retires is ignored.
    * - NAK that arrives during a replay
-     - A NAK for the number that the running replay started from is ignored
-       while that flit is in the window. A NAK for another number in the
-       window starts a new replay from it at the next flit boundary. A NAK
-       outside the window is ignored.
+     - A NAK for the number that the latest replay started from is ignored
+       while that flit is in the window. That number is the one that the
+       replay's NAK or timeout named, from the cycle in which the NAK or
+       timeout is applied, also before the replay's first send and after an
+       acknowledge moves the replay. A NAK for another number in the window
+       starts a new replay from it at the next flit boundary. A NAK outside
+       the window is ignored.
    * - NAK and replay timeout in one cycle, or a timeout during a replay
        started by a NAK
      - The timeout wins and replays from the oldest flit in the window, which
@@ -631,14 +674,22 @@ address or resource, or says that the order is free.
        one.
    * - Fall of ``sw_rx_ready`` and an init flit from the far end in one cycle
      - The fall wins. The link restarts with ``init_rx`` clear.
+   * - Received trailer near the restart caused by a fall of
+       ``sw_rx_ready``, in cycle 4 of the table of section 4.2
+     - A trailer on ``line_rx_data`` up to cycle 1 has its acknowledge, NAK
+       and credit fields taken, and a good data flit with the expected
+       number counts in ``RX_FLITS``. The fields of a trailer in cycle 2 are
+       not taken, and a trailer in cycle 3 gets no verdict. A bad flit counts
+       in ``RX_ERRORS`` when its trailer comes up to cycle 2. The slots of
+       all of them are discarded with the pool.
    * - Staging credits owed for several lanes and for a looped-back beat
      - One credit leaves a cycle, lowest lane first. The others wait.
-   * - Ring write that sets ``CONTROL`` bit 0 while the drain sends slots
-     - A looped-back beat wins over a slot already read from the pool. Up to
-       two slots read in the first two cycles after the write are lost, and
-       their credits stay lost until the switch link restarts. This is a
-       known limitation (Ischitella-LL Link-Layer Cluster: Specification,
-       section 5.8).
+   * - Ring write to ``CONTROL`` bit 0 while the drain sends slots
+     - No slot and no switch entry is lost. The drain reads no slot from the
+       pool after the first cycle in which the bit is set, and its last slot
+       leaves on ``sw_rx_*`` one cycle ahead of the first looped-back beat.
+       The slots left in the pool drain once the bit is cleared, the first
+       of them three cycles after the last looped-back beat.
    * - Beat that arrives in the cycle a reset ends
      - Section 7.1. A switch beat driven up to cycle t + 3 is discarded.
        A ring access in the first cycle is answered once, with its result or

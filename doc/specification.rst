@@ -335,7 +335,10 @@ Every data flit is written into the replay window as it is sent. The trailer
 of every flit carries the transmitter's current acknowledge (the local
 receiver's expected number), the relayed credit counts, and a NAK when the
 local receiver has requested one that has not been sent. A requested NAK goes
-into exactly one trailer.
+into exactly one trailer. A trailer is built, and takes these fields, in the
+cycle in which its beat 15 is in the last stage of the issue pipeline. That
+is 3 cycles before its first cycle on ``line_tx_data`` while
+``line_tx_ready`` stays high, and earlier when the line holds ready low.
 
 Flits are issued beat by beat up to 8 beats ahead of the line, and the choice
 above is made when beat 0 is issued. A beat written to staging therefore
@@ -385,7 +388,10 @@ issued, which can be up to 8 beats ahead of the line. The count is held at
 ``REPLAY_TIMEOUT`` below 16 are not supported. A timeout wins over a NAK in
 the same cycle and over a replay started by a NAK that is still running, and
 replays from the oldest unacknowledged flit. A replay started by a timeout is
-the latest replay for the NAK rule above.
+the latest replay for the NAK rule above. The number that a replay started
+from is the one that its NAK or timeout named, from the cycle in which that
+NAK or timeout is applied, also before the replay's first send and after an
+acknowledge moves the replay.
 
 An acknowledge that retires the flit at the replay position moves the replay
 to the new oldest flit one cycle later. A retired flit whose send starts in
@@ -427,8 +433,10 @@ same way as a flit with bad CRC, and requests a NAK while the link is up, but
 it does not count in ``RX_ERRORS``. The occupancy bound of section 5.7 keeps
 this from happening while the drain runs.
 
-The verdict on a flit is given 2 cycles after its trailer is taken. The valid
-slots of an accepted flit are then linked one a cycle.
+The verdict on a flit is registered 3 cycles after its trailer is on
+``line_rx_data``, 2 cycles after the port flop holds it, and a trailer built
+from that cycle on carries the new acknowledge and any NAK that the flit
+requests. The valid slots of an accepted flit are then linked one a cycle.
 
 Only one NAK is outstanding at a time. A requested NAK is sent in the next
 data or idle trailer that is built, and is then outstanding for exactly ``REPLAY_TIMEOUT``
@@ -539,11 +547,10 @@ the drain takes the only slot of a lane in the cycle in which a slot is
 linked onto that lane, the linked slot becomes the head of the list.
 
 With ``CONTROL`` bit 0 set the drain waits, so the far port must send no data
-flits while the loopback is set. A looped-back beat wins over a slot that the
-drain has already read from the pool. Setting the loopback while the drain
-sends can therefore lose up to two slots, those read in the first two cycles
-after the write, and their credits stay lost until the switch link restarts.
-This is a known limitation (section 5.8).
+flits while the loopback is set. Slots that it sent before the write stay in
+the pool and drain once the bit is cleared. A slot read from the pool never
+meets a looped-back beat at ``sw_rx_*``, because the loopback starts only after
+the drain's last read has left (section 6.4).
 
 5.8 Known limitations
 ---------------------
@@ -551,8 +558,6 @@ This is a known limitation (section 5.8).
 The design has the following known limitations. Each needs a condition that
 does not arise in normal operation with a conforming switch and far end.
 
-* Setting ``CONTROL`` bit 0 while the drain sends can lose up to two slots and
-  their credits (section 5.7).
 * After an acknowledge, the timeout age of the new oldest flit is taken as the
   16-bit difference between the current cycle and the cycle of that flit's
   latest send. If that send lies 65,536 or more cycles back, the difference
@@ -691,7 +696,14 @@ counts as section 5.4 states and ``RESTARTS`` as section 5.5 states.
 
 With ``CONTROL`` bit 0 set, each beat that the partition's ``sw_tx`` port
 flops take is sent on ``sw_rx_*`` in the next cycle instead of being staged,
-its staging credit is returned, and the drain waits.
+its staging credit is returned, and the drain waits. The loopback starts in
+the third cycle in which the bit is set. Beats taken in the first two cycles
+are staged and sent on the line as usual, and the drain asks the pool for no
+slot after the first cycle, so its last slot leaves on ``sw_rx_*`` one cycle
+ahead of the first looped-back beat. Clearing the bit ends the loopback in the
+same cycle, and the drain's first slot leaves three cycles after the last
+looped-back beat. The cycles at the pins are given in Ischitella-LL Link-Layer
+Cluster: Interface, section 6.4.
 
 7 Switch-side latency
 =====================
@@ -1472,8 +1484,7 @@ A reset of the switch core on either side of a port's link lowers
 
 In every case, beats of a lane are delivered in order, once and unchanged.
 Beats are lost only at a reset or restart, and only from the places that the
-rules above name, with one exception. Setting the loopback while the drain
-sends can lose up to two slots (section 5.7).
+rules above name.
 
 14 Verification
 ===============
@@ -1501,8 +1512,15 @@ Run                 Content and check
                     rate, lane k on port k and then lane k+4 on port k
 ``paced``           ``line_tx_ready`` paced at the 200G rate over a 510-cycle
                     round trip. The window must never stall the transmitter.
-``crc_error``       one corrupted flit in full traffic. The rate must return
-                    to full within two round trips. A data flit that loses
+``crc_error``       one corrupted data flit on line 0 in full traffic at a
+                    256-cycle round trip. Its first payload slot must reach
+                    the switch on ``sw1_rx_*`` within 512 cycles (two round
+                    trips) of the cycle in which its trailer left on
+                    ``line0_tx_*``, and at most 64 cycles later than the
+                    reference model predicts. The run prints this as
+                    ``FIGURE crc_recovery_cycles N``. Ports 1 and 3 must then
+                    deliver at full rate, at least 945 slots in the next
+                    1,024 cycles. A data flit that loses
                     its trailer must draw exactly one NAK and one replay, a
                     corrupted idle flit on lines 0, 3, 4 and 7 one NAK each,
                     and a NAK sent after the next flit was accepted must
@@ -1523,6 +1541,12 @@ Run                 Content and check
                     direction must take the same number of cycles, at most
                     3 (``make latency-ports``, also on the final netlists;
                     not one of the sign-off's bench runs).
+``loopback_drain``  ``CONTROL`` bit 0 set and cleared 16 times each on ports 0
+                    and 7 while the partner's last burst drains and the
+                    port's own switch sends a slot in every cycle. Every slot
+                    must reach a switch exactly once, in order and unchanged,
+                    either looped back in 7 cycles or over the line, and
+                    every staging credit and switch entry must come back.
 ``registers``       reset value, access type and width of every register,
                     unlisted addresses, and a second access while the bridge
                     is busy. Every counter is preset with its upper bits set
@@ -1557,7 +1581,7 @@ checked there. ``receive_pipeline`` has a pool of 8 slots, flits of two payload
 slots, two lanes, one reset of either kind, and allocates the lowest free slot.
 With any free slot allocated it passes in about 5 minutes with one reset and
 10 minutes with both, which ``make model`` does not run. Neither model has
-credits in the pipeline, the looped beat path, or the loss of section 5.8.
+credits in the pipeline or the looped beat path.
 
 The models found three faults in earlier rules, each kept as a constant that
 restores the old rule and fails. A freshly reset port took a stale init flit

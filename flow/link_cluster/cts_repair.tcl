@@ -642,11 +642,12 @@ utl::info FLW 1079 [format "Ring clock: %d delay buffers (%.1f ps SS, %.1f ps FF
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(FLOW_SDC_FILE)
 
-# scan_en and test_mode are constant in func, and in shift they have the
-# whole 10 ns cycle, which sign-off's shift mode times. The flow times
-# them on link_clk with no outside delay, where the scan enable of 13,000
-# flops across the spine cannot settle in one link cycle. Their setup is
-# left to the shift mode, and their hold is still repaired here.
+# scan_en and test_mode are constant in func, and the shift constraints
+# hold both at 1 by case analysis, so no mode times their transition.
+# The flow times them on link_clk with no outside delay, where the scan
+# enable of 13,000 flops across the spine cannot settle in one link
+# cycle. Their setup is therefore cut, and their hold is still repaired
+# here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
