@@ -46,24 +46,58 @@ check-latency:
 	python3 scripts/check_latency.py "$$netlist" --work $(CHECK_DIR)/latency --liberty $(LATENCY_LIBERTY)
 
 # ----------------------------------------------------------------------
-# SLVT share and utilization
+# SLVT share, routing layers and channels
 # ----------------------------------------------------------------------
 
-# A lowered limit shows the check failing: make check-vt VT_LIMIT=1
-VT_ODB   ?= build/link_port/results/asap7/link_port/base/3_place.odb
-VT_LIMIT ?= 25
+# Each level is read from its final layout. A lowered limit shows the
+# check failing (make check-vt VT_LIMIT=1), and so does check-vt-cases.
+VT_PORT_ODB   ?= build/link_port/final.odb
+VT_TOP_ODB    ?= build/link_cluster/final.odb
+VT_LIMIT      ?= 25
+CHANNEL_LIMIT ?= 12
 
-check-vt:
-	@mkdir -p $(CHECK_DIR)/vt
-	@VT_ODB=$(VT_ODB) VT_LIMIT=$(VT_LIMIT) timeout 600 \
-	    openroad -exit -no_init scripts/check_vt.tcl > $(CHECK_DIR)/vt/check_vt.log 2>&1; \
+.PHONY: check-vt-link_port check-vt-link_cluster
+check-vt: check-vt-link_port check-vt-link_cluster
+
+check-vt-link_port:  VT_LEVEL_ODB = $(VT_PORT_ODB)
+check-vt-link_port:  VT_LEVEL_ENV = VT_SIGNAL_LAYER=M6
+check-vt-link_cluster: VT_LEVEL_ODB = $(VT_TOP_ODB)
+check-vt-link_cluster: VT_LEVEL_ENV = VT_SIGNAL_LAYER=M7 VT_SUPPLY_LAYERS="M8 M9" VT_CHANNEL_LIMIT=$(CHANNEL_LIMIT)
+
+check-vt-link_port check-vt-link_cluster: check-vt-%:
+	@mkdir -p $(CHECK_DIR)/vt/$*
+	@log=$(CHECK_DIR)/vt/$*/check_vt.log; \
+	if [ ! -f "$(VT_LEVEL_ODB)" ]; then \
+	    echo "FAIL  check-vt  $*: database $(VT_LEVEL_ODB) not found" | tee $$log; exit 1; \
+	fi; \
+	VT_ODB=$(VT_LEVEL_ODB) VT_LIMIT=$(VT_LIMIT) $(VT_LEVEL_ENV) timeout 1800 \
+	    openroad -exit -no_init -no_splash scripts/check_vt.tcl > $$log 2>&1; \
 	status=$$?; \
-	grep -E '^(database|cells|utilization|PASS|FAIL)' $(CHECK_DIR)/vt/check_vt.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^PASS  check-vt' $(CHECK_DIR)/vt/check_vt.log; then \
-	    grep -q '^FAIL  check-vt' $(CHECK_DIR)/vt/check_vt.log || \
-	        echo "FAIL  check-vt  openroad exited with $$status, log $(CHECK_DIR)/vt/check_vt.log"; \
+	grep -E '^(database|cells|blocks|utilization|layers|channels|PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS  check-vt' $$log; then \
+	    grep -q '^FAIL  check-vt' $$log || \
+	        echo "FAIL  check-vt  $*: openroad exited with $$status, log $$log"; \
 	    exit 1; \
 	fi
+
+# The top's settings on the small layouts: good.odb must pass, the wide
+# channel and the signal wire on M8 must fail
+.PHONY: check-vt-cases
+check-vt-cases:
+	@mkdir -p $(CHECK_DIR)/vt/cases
+	@CASE_DIR=$(CHECK_DIR)/vt/cases FLOW_HOME=$(FLOW_HOME) timeout 300 \
+	    openroad -exit -no_init -no_splash tests/cases/vt_top_layout.tcl > $(CHECK_DIR)/vt/cases/layouts.log 2>&1 || \
+	    { echo "FAIL  check-vt-cases  layouts not written, log $(CHECK_DIR)/vt/cases/layouts.log"; exit 1; }
+	@for case in good wide_channel signal_m8; do \
+	    $(MAKE) --no-print-directory check-vt-link_cluster CHECK_DIR=$(CHECK_DIR)/vt/cases/$$case \
+	        VT_TOP_ODB=$(CHECK_DIR)/vt/cases/$$case.odb > /dev/null 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -h '^\(PASS\|FAIL\)  check-vt' $(CHECK_DIR)/vt/cases/$$case/vt/link_cluster/check_vt.log); \
+	    echo "$$case: $$verdict"; \
+	    if [ $$case = good ] && [ $$status -ne 0 ]; then echo "FAIL  check-vt-cases  good.odb failed"; exit 1; fi; \
+	    if [ $$case != good ] && [ $$status -eq 0 ]; then echo "FAIL  check-vt-cases  $$case.odb passed"; exit 1; fi; \
+	done; \
+	echo "PASS  check-vt-cases  good.odb passed, wide_channel.odb and signal_m8.odb failed"
 
 # ----------------------------------------------------------------------
 # Static drop of the top grid

@@ -61,7 +61,7 @@ rebuild-link_port:
 	$(STAGE) port-final $(PORT_WORK)/final.odb $(PORT_WORK)/eco.odb $(PORT_CONFIG) \
 	    -- $(RELEASE_MAKE) final-link_port
 	$(STAGE) port-views $(PORT_WORK)/views/link_port_fast.lib $(PORT_WORK)/final.odb $(PORT_WORK)/final.gds \
-	    flow/link_cluster/abstract.tcl constraints/link_port.func.sdc \
+	    flow/link_cluster/abstract.tcl flow/scripts/abstract_lef.tcl constraints/link_port.func.sdc \
 	    -- $(RELEASE_MAKE) abstract-link_port ABSTRACT_FROM=6_final
 
 # ----------------------------------------------------------------------
@@ -178,9 +178,10 @@ signoff-link_port signoff-link_cluster: signoff-%:
 	signoff run signoff/$*.toml -j 8
 
 # Flat timing reads both sign-off runs' layouts and parasitics
-own-checks: check-xprop check-latency check-vt check-floorplan \
+own-checks: check-xprop check-latency check-vt-link_port check-vt-link_cluster check-floorplan \
             check-scan-link_port check-scan-link_cluster bus-plan check-top-drop \
-            check-net-names-guard check-router-count-guard latency-ports latency-ports-gate
+            check-net-names-guard check-router-count-guard latency-ports latency-ports-gate \
+            check-abstract check-abstract-guard check-vt-cases
 	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(PORT_WORK)/final.odb
 	$(MAKE) --no-print-directory check-wires WIRES_ODB=$(TOP_WORK_DIR)/final.odb
 	$(MAKE) --no-print-directory flat-timing

@@ -63,6 +63,7 @@ flow_lane() {
     step floorplan  place_port make check-floorplan FLOW_CORES=1 &
     step views_port place_port make -j 3 -O abstract-link_port ABSTRACT_FROM=3_3_place_gp FLOW_CORES=1
     wait
+    step abstract   views_port make check-abstract
 
     # Below four cores the top's early run audits its two modes in turn
     step synth_top views_port make synth-link_cluster FLOW_CORES=1
@@ -99,7 +100,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in function xprop place_port early_port floorplan views_port synth_top early_top latency; do
+for name in function xprop place_port early_port floorplan views_port abstract synth_top early_top latency; do
     if [ "$(cat $log_dir/$name.verdict 2>/dev/null)" = passed ]; then
         passed=$((passed + 1))
     else

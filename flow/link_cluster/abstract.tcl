@@ -68,6 +68,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name link_port_$corner -cell_name link_port \
     $views/link_port_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/link_port.lef
+    source [file join [file dirname [info script]] .. scripts abstract_lef.tcl]
+    write_reserved_lef $views/link_port.lef
 }
 report_checks -path_delay max -group_path_count 1 -format end

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] load_level.tcl]
 write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
 write_verilog -include_pwr_gnd $out/${design}_pg.v
 
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+source [file join [file dirname [info script]] .. scripts abstract_lef.tcl]
+write_reserved_lef $out/$design.lef
 
 report_run
