@@ -67,6 +67,55 @@ foreach name $pins {
     }
 }
 
+# ----------------------------------------------------------------------
+# Setup repair by Vt swap
+# ----------------------------------------------------------------------
+
+# A net routed again by the ECO can also lose the setup that placement
+# estimates repaired (link_port_route_6: -86 ps at SS over a net rerouted
+# across the replay memories). The cells of each failing path at SS are
+# swapped to their SLVT twins, round by round, and a round that takes
+# hold at FF below its floor is undone.
+set setup_margin 3.0
+set hold_floor   [expr {min(3.0, [worst_slack -corner fast -min])}]
+set setup_swaps  0
+for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $ends] == 0} break
+
+    set batch {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [dict exists $batch [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regsub {_R$} $master {_SL} twin] || [$db findMaster $twin] eq "NULL"} continue
+            dict set batch [$inst getName] [list $inst $master $twin]
+        }
+    }
+    if {[dict size $batch] == 0} break
+
+    set before [worst_slack -corner slow -max]
+    dict for {name swap} $batch {
+        lassign $swap inst master twin
+        $inst swapMaster [$db findMaster $twin]
+    }
+    set hold [worst_slack -corner fast -min]
+    if {$hold < $hold_floor} {
+        dict for {name swap} $batch {
+            lassign $swap inst master twin
+            $inst swapMaster [$db findMaster $master]
+        }
+        utl::info FLW 985 [format "Setup swap round %d undone: hold %.1f ps at FF under %.1f" $round $hold $hold_floor]
+        break
+    }
+    incr setup_swaps [dict size $batch]
+    utl::info FLW 986 [format "Setup swap round %d: %d paths, %d cells to SLVT, setup %.1f to %.1f ps at SS, hold %.1f ps at FF" \
+        $round [llength $ends] [dict size $batch] $before [worst_slack -corner slow -max] $hold]
+}
+utl::info FLW 987 "$setup_swaps cells swapped to SLVT for setup"
+
 set left [sta::max_slew_violation_count]
 utl::info FLW 983 [format "%d drivers swapped, %d slew violations left; setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $swapped $left [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]

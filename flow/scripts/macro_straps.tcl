@@ -106,14 +106,27 @@ foreach net_name {VDD VSS} {
         }
         if {$y < $top} { lappend gaps [list $y $top] }
 
+        # A column that already runs over a macro may be carried on past
+        # the macro's edge: the rows between a register file and the core
+        # edge otherwise hang on rails fed 40 um apart
         foreach gap $gaps {
             lassign $gap y_low y_high
             set clear 1
             foreach box $macros {
                 if {$x_high + $edge > [$box xMin] && $x_low - $edge < [$box xMax]
                         && $y_high > [$box yMin] && $y_low < [$box yMax]} {
-                    set clear 0
-                    break
+                    set over_macro 0
+                    foreach span $spans {
+                        lassign $span low high
+                        if {$column - $width / 2 >= [$box xMin] && $column + $width / 2 <= [$box xMax]
+                                && $low < [$box yMax] && $high > [$box yMin]} {
+                            set over_macro 1
+                        }
+                    }
+                    if {!$over_macro} {
+                        set clear 0
+                        break
+                    }
                 }
             }
             if {!$clear} continue
@@ -131,7 +144,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-utl::info FLW 978 "$segments core strap segments and $cuts VIA56 restored beside the macros"
+utl::info FLW 978 "$segments core strap segments and $cuts VIA56 restored beside and past the macros"
 
 # ----------------------------------------------------------------------
 # Channels between macros
