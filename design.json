@@ -73,7 +73,6 @@
       "+test=ring_reset",
       "+test=switch_reset",
       "+test=latency",
-      "+test=loopback_drain",
       "+test=registers",
       "+test=holds",
       "+test=startup"

@@ -297,7 +297,12 @@ section 2.1).
 
 Top signals are routed on M2 to M7 and clocks on M4 to M7. The partitions
 route on M2 to M6 and leave every third M6 track to the top, so over a
-partition the top routes on M7 and those tracks only. The following table
+partition the top routes on M7 and those tracks only. The partition's LEF
+abstract covers M6 with one wire-width strip on each of the partition's own
+tracks and leaves the reserved tracks open to the detailed router. The
+global router does not use them: with this abstract and with a whole M6
+cover it gave the same M6 resources and use (run link_port_route_6). The
+following table
 gives the use of each layer, with the grid's straps as set in
 ``flow/link_cluster/pdn.tcl`` and the signal wire of link_cluster_route_5.
 
