@@ -1547,6 +1547,8 @@ Run                 Content and check
                     must reach a switch exactly once, in order and unchanged,
                     either looped back in 7 cycles or over the line, and
                     every staging credit and switch entry must come back.
+                    Run by ``make bench`` and in CI, not one of the
+                    sign-off's bench runs, which are twelve at most.
 ``registers``       reset value, access type and width of every register,
                     unlisted addresses, and a second access while the bridge
                     is busy. Every counter is preset with its upper bits set
@@ -1602,7 +1604,9 @@ reset.
 14.1 RTL freeze
 ---------------
 
-The RTL is frozen at the state of commit a1d04bb (``rtl/`` and ``macros/``),
+The RTL was frozen at the state of commit a1d04bb (``rtl/`` and ``macros/``),
 which the first routed partition and top were built from. A later change to
 the RTL needs a reason from a run report, a review finding or a failing test,
-and the run record that gives the reason names the change.
+and the run record that gives the reason names the change. One change has
+been made since, at 871666f: the loopback gate of section 6.4, for the
+failing ``loopback_drain`` case (run record link_port_route_6).

@@ -111,10 +111,39 @@ The global router therefore does not use the reserved tracks over a
 partition with either abstract. Whether the detailed router takes them
 was not seen, since no top was routed in this session.
 
-5 Results
-=========
+5 Sign-off
+==========
 
-Filled in from the second pass's sign-off (section 6).
+A second sign-off run on the second pass was stopped once its design check
+failed on the bench's run count (``bench/runs: 13 runs (at most 12)``):
+the sign-off bench allows twelve runs, so ``loopback_drain`` was taken out
+of its list and runs in ``make bench`` and in CI instead (a25d449).
+``signoff run signoff/link_port.toml -j 8 --record`` at a25d449
+(link_port_signoff_8) then ended::
+
+    PASS  slack        36 of 36 items passed, 294 s
+    PASS  ir           2 of 2 items passed, 989 s
+    PASS  drc          3 of 3 items passed, 1087 s
+    PASS  gatesim      24 of 24 items passed, 1114 s
+    PASS  mutants      2 of 2 items passed, 1209 s
+    SIGNOFF PASS link_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================  ===================  ===================  ===================
+Figure                    link_port_signoff_6  link_port_signoff_7  link_port_signoff_8
+                          (route_5)            (first pass)         (second pass)
+========================  ===================  ===================  ===================
+Setup, worst (ps)         +2.8                 -86.4                +3.2
+Hold, worst (ps)          +7.4                 +9.6                 +9.5
+Static drop VDD (%)       0.751 (est.)         2.52 (est.)          0.86 (est.)
+Static drop VSS (%)       0.602 (est.)         1.45 (est.)          0.78 (est.)
+Die area (um2)            29,402.5             29,470.2             29,470.2
+Wire length (um)          528,950              549,318              549,331
+Power, workload TT (mW)   133.9 (est.)         134.1 (est.)         134.1 (est.)
+SLVT share (check-vt)                          2.63%                2.90%
+========================  ===================  ===================  ===================
+
+The DRC ran on 65 of the die's 322 windows, as before. The drop and power
+rest on the memories' typical-only views and count as estimates.
 
 6 Open
 ======

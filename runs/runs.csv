@@ -77,3 +77,6 @@ link_cluster_eco_5,link_cluster,ECO on the global route of grt_13 (ECO's own tim
 link_cluster_route_6,link_cluster,detailed route and final stage of eco_5 (no routed ECO; project's clock report on the extraction),2.0,0.0,-7.5,,0,8302.9,link_cluster_route_6.rst
 link_cluster_signoff_6,link_cluster,sign-off in two parts on route_6 (slack and electrical fail; routing and clocks not judged),2.6,,-29.0,,,,link_cluster_route_6.rst
 link_cluster_eco_6,link_cluster,routed ECO of route_6 (own timing on the extraction; first route kept old wires and stalled at 11873 markers; second from fresh guides routed clean; not yet final),23.8,0.0,5.0,,0,,link_cluster_route_6.rst
+link_port_route_6,link_port,rebuild to GDS on the loopback mend (871666f); second pass with strap columns past the memories and setup Vt swap,3.2,0.0,9.5,0,0,7472.0,link_port_route_6.rst
+link_port_signoff_7,link_port,sign-off of the first pass (SIGNOFF FAIL: setup -86.4 ps; drop 2.52% VDD),-86.4,,9.6,,0,,link_port_route_6.rst
+link_port_signoff_8,link_port,sign-off of the second pass (SIGNOFF PASS; DRC on 65 of 322 windows),3.2,,9.5,,0,,link_port_route_6.rst

@@ -9,15 +9,15 @@ link_port,bench_slots_per_kcycle,937.5
 link_port,bench_switch_latency_cycles,7
 link_port,bench_workload_from_ns,3071
 link_port,bench_workload_to_ns,6925
-link_port,cell_area_um2,7427.36
-link_port,core_area_um2,27885.4
-link_port,die_area_um2,29402.5
+link_port,cell_area_um2,7472
+link_port,core_area_um2,27951.8
+link_port,die_area_um2,29470.2
 link_port,excepted_endpoints,0
 link_port,exceptions,2
-link_port,hold_slack_ns,0.004341
+link_port,hold_slack_ns,0.009524
 link_port,period_ns,0.941
-link_port,power_mw,131.294
-link_port,setup_slack_ns,0.005447
-link_port,synth_cells,47037
-link_port,timed_endpoints,33536
-link_port,wire_length_um,531260
+link_port,power_mw,134.09
+link_port,setup_slack_ns,0.00318
+link_port,synth_cells,47039
+link_port,timed_endpoints,33544
+link_port,wire_length_um,549331

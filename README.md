@@ -10,18 +10,21 @@ south-edge boundary, the reset roots and the bridge of the register ring.
 
 <img src="runs/link_cluster_route.png" alt="link_cluster_route_6 final layout" width="360">
 
-**The design is not signed off.** `link_port` gives SIGNOFF PASS
-(link_port_signoff_6 on link_port_route_5, flow commit 17fddcf), built to
-the rebalanced port budgets. The top of the current flow (commit 62e2232,
-with the new clock tree and a buffer at every port) is routed clean and
-taken to its final layout without the routed ECO (link_cluster_route_6,
-commit 75991d3). Sign-off in parts (link_cluster_signoff_6) passes setup,
-the port buffers, power, placement, grid, macros and the logic checks, and
-fails on one func hold endpoint, shift hold into and out of the ring bridge
-and 137 slew pins, which the routed ECO repairs in its own timing; that
-ECO now routes clean, but its final stage and sign-off are not yet run.
-DRC, LVS, routing and clock checks were not run on route_6. Every figure
-below names the run and the commit whose flow made it.
+**The design is not signed off.** The RTL changed at 871666f: the switch
+ingress now loops a beat only from the third cycle of CONTROL bit 0, so that
+no slot read from the pool is lost when the loopback is set while the drain
+sends (the `loopback_drain` run fails on the RTL before it). `link_port` was
+rebuilt on it with two ECO-stage fixes and the new abstract, whose M6 cover
+leaves the top's reserved tracks open (link_port_route_6, flow commit
+7eaa2d2); it gives SIGNOFF PASS (link_port_signoff_8). The top has not
+been rebuilt on the new RTL and views: its layout of record is still
+link_cluster_route_6 (commit 75991d3, the RTL before 871666f and
+link_port_route_5), whose sign-off in parts (link_cluster_signoff_6) passes
+setup, the port buffers, power, placement, grid, macros and the logic
+checks, and fails on one func hold endpoint, shift hold into and out of the
+ring bridge and 137 slew pins. DRC, LVS, routing and clock checks were not
+run on route_6. Every figure below names the run and the commit whose flow
+made it.
 
 ## Targets and results
 
@@ -31,14 +34,14 @@ typical-only memory models.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload slots per 1000 cycles, slowest port | at least 937 | 937.5 | link_port_signoff_6, 17fddcf |
-| Recovery from one corrupted flit at a 256-cycle round trip, from its trailer leaving on `line0_tx` to its first slot reaching the switch on `sw1_rx` | within 512 cycles | 443 cycles | link_port_signoff_6, 17fddcf |
+| Payload slots per 1000 cycles, slowest port | at least 937 | 937.5 | link_port_signoff_8, 7eaa2d2 |
+| Recovery from one corrupted flit at a 256-cycle round trip, from its trailer leaving on `line0_tx` to its first slot reaching the switch on `sw1_rx` | within 512 cycles | 443 cycles | link_port_signoff_8, 7eaa2d2 |
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 each way on all eight ports, RTL and gate level | `runs/latency_ports.txt` (link_cluster_route_5 netlists), dd8960c |
 | Coverage of lines and branches | at least 90% | top 98.9% and 98.2%; partition 100% and 99.7% | bench_mutants_2, 50488da; bench_mutants_3, aeba8cf |
 | Drawn mutants caught | all answered | top 30 of 30, 19 of 20 in control; partition 27 of 30, 18 of 20 (the top's survivor 90 and the partition's five left need more pool slots than the bound of 64) | bench_mutants_2; bench_mutants_3 |
-| `link_port` setup and hold, extracted, every mode and corner | not negative | +2.8 ps, +7.4 ps | link_port_signoff_6, 17fddcf |
-| `link_port` static drop | 1.0% | 0.751% VDD, 0.602% VSS (est.) | link_port_signoff_6, 17fddcf |
-| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | link_port_signoff_6, 17fddcf |
+| `link_port` setup and hold, extracted, every mode and corner | not negative | +3.2 ps, +9.5 ps | link_port_signoff_8 on link_port_route_6, 7eaa2d2 |
+| `link_port` static drop | 1.0% | 0.86% VDD, 0.78% VSS (est.) | link_port_signoff_8, 7eaa2d2 |
+| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_8, 7eaa2d2 |
 | `link_cluster` setup, extracted | not negative | +2.6 ps func SS, met in both modes at every corner | link_cluster_signoff_6 on link_cluster_route_6, 75991d3 |
 | `link_cluster` hold, extracted | not negative | func -7.5 ps FF (one endpoint, from the early reset stage); shift -29.0 ps SS, -27.8 ps FF, in and out of the ring bridge | link_cluster_signoff_6 |
 | `link_cluster` slew | 320 ps | 137 pins over at SS (worst 396.8 ps), 1 at FF | link_cluster_signoff_6 |
@@ -51,31 +54,35 @@ typical-only memory models.
 | `link_cluster` static drop | 2.0% | sign-off 38.8% VDD, 39.9% VSS (one terminal per partition pin rectangle, open row); own check 1.26% VDD, 1.01% VSS on route_5 (est.) | link_cluster_signoff_6; link_cluster_ir_try |
 | `link_cluster` power, workload at TT | (no limit) | 1,115.2 mW (est.) | link_cluster_signoff_6, 75991d3 |
 | Flat timing of both levels | not negative | func -16.7 ps setup SS, -11.9 ps hold FF; shift -80.9 ps hold SS (est.) | link_cluster_flat_2, b07d446 |
-| Outlines | 29,500 and 369,000 um2 | 29,402.5 um2; 632.7 x 581.9 um (368,139 um2) | link_port_signoff_6; link_cluster_route_6 |
+| Outlines | 29,500 and 369,000 um2 | 29,470.2 um2; 632.7 x 581.9 um (368,139 um2) | link_port_signoff_8; link_cluster_route_6 |
+| SLVT share of cells, each level | at most 25% | `link_port` 2.90% of 54,826 cells on its final layout; `link_cluster` not measured on a final layout of the current flow (0.02% at its placement, before the SLVT tree) | `make check-vt`; link_port_route_6, 7eaa2d2 |
+| `link_port` starting utilization | 52% | 51.9% at placement (55.4% on the final layout) | `make check-floorplan`, `make check-vt`; link_port_route_6, 7eaa2d2 |
+| Plain channels between partitions | at most 12 um | widest 10.092 um (six channels, 9.900 to 10.092 um) | channel report of `check-vt-link_cluster` on the top's placement, 871666f (its layer part fails there: no routed net) |
+| Routing layers | partitions M1 to M6, a third of M6 reserved; top M1 to M7; M8 and M9 power | `link_port` signals on M1 to M6, 683 of 2,051 M6 tracks reserved; top not measured on a final layout of the current flow | `make check-vt`, `make check-abstract`; link_port_route_6, 7eaa2d2 |
+| Reserved M6 tracks usable by the top | over every partition | open in the abstract (0 of 683 covered); the top's global router does not use them (same M6 use as with a whole cover); no top detailed route on the new abstract yet | link_port_route_6, efaf975 |
 
 ## What is closed and what is open
 
-Closed: specification, reference and Murphi models, RTL (frozen at a1d04bb),
-the testbench with twelve runs, scan shift through every chain, the partition
-from RTL to SIGNOFF PASS at the rebalanced budgets, the current top routed
-clean with setup met at sign-off and every port on a buffer
-(link_cluster_route_6), and the integration notes, bus plan, flat timing and
-hand-off views, whose figures are still link_cluster_route_5's.
+Closed: specification, reference and Murphi models, RTL (frozen at a1d04bb,
+changed once at 871666f for the loopback), the testbench with thirteen runs
+(twelve in the sign-off's bench, which allows no more; `loopback_drain` runs
+in `make bench` and in CI), scan shift through every chain, the partition
+abstract with the reserved M6 tracks open (`make check-abstract`), and the
+integration notes, bus plan, flat timing and hand-off views, whose figures
+are still link_cluster_route_5's.
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- the top's routed ECO: in its own timing it meets func and shift hold and
-  repairs slew; its first detailed route kept old wires and stalled at
-  11,873 markers, and a second from fresh guides alone routed clean in
-  about 1 h 11 min, but its final stage and sign-off are not yet run
-  (link_cluster_route_6, sections 5 and 6);
-- top hold (func -7.5 ps FF, shift -29.0 ps) and slew (137 pins) on route_6;
-- the tree: 526.5 ps of mean insertion (target about 300 ps) and 47.5 ps of
-  boundary skew (target 30); the switch inputs take hold cells from the tree
-  on, of which the routed ECO takes off 1,806;
-- DRC, LVS, routing and clock checks, gate-level simulation and the own
-  checks are not yet run on route_6; DRC's M5.AUX.3 fault of
-  link_cluster_drc_5 is fixed in the partition's grid;
+- the top on the new RTL and views: not rebuilt; `make rebuild-link_cluster`
+  takes it from synthesis to its final layout (about five hours on 8
+  threads, routed ECO included), then its sign-off and own checks;
+- the reserved M6 tracks over a partition: the top's global router does not
+  use them with the new abstract either (link_port_route_6, section 4);
+- on link_cluster_route_6 (old RTL): top hold (func -7.5 ps FF, shift
+  -29.0 ps) and slew (137 pins), which its routed ECO repairs in its own
+  timing; the tree's 526.5 ps of mean insertion (target about 300 ps) and
+  47.5 ps of boundary skew (target 30); DRC, LVS, routing and clock checks,
+  gate-level simulation and the own checks not run;
 - the top's IR row: one terminal per partition pin rectangle (38.8%);
   pins split at the partition's V5 cuts read 1.53% but clip the top's vias.
 
@@ -104,6 +111,8 @@ passed.
 | `make signoff` | both rebuilds, both sign-off runs, every own check and `make views` |
 | `make flat-timing`, `make bus-plan`, `make views` | flat timing, bus plan and hand-off views from the final layouts |
 | `make check-xprop`, `check-latency`, `check-vt`, `check-top-drop`, `check-wires`, `check-net-names-guard`, `check-router-count-guard` | the project's own checks, each shown failing on a bad input |
+| `make check-abstract`, `check-abstract-guard`, `check-vt-cases` | the partition's LEF against its reserved M6 tracks; the checks shown failing on bad inputs |
+| `make m6-over-partitions` | study query: the top's M6 guides and wires over each partition |
 | `make buffer-roots` | study query: where a stage's new buffers stand, by driver |
 
 Results go to `build/`, which is never committed. The tools needed are those
