@@ -91,16 +91,15 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks beside the
 partition's flow through global placement with `signoff run --early`, the
-floorplan and scan check, the partition's views, the top's synthesis with
-`signoff run --early` and the register-stage count. The two lanes hold 4
-and 11 threads. From clean clones it passed 9 of 9 on 77ece77 in 1,049 s, on
-63bbe3c in 1,046 s and on 821a225 in 1,119 s (18.7 min), each with top
-flow runs beside it, on 59bdc32 in 937 s alone, on 75991d3 in 935 s
-with the top's final stage beside it, and on 620de03 (the last state that
-changes a script) in 1,098 s alone, against an aim of 20 minutes. Later
-commits change run records, the README and the text of two pending rows,
-after which the lock and design checks of both levels were run again and
-passed.
+floorplan and scan check, the partition's views and `make check-abstract`
+on them, the top's synthesis with `signoff run --early`, the register-stage
+count and the `loopback_drain` run on its own build of the testbench. The
+two lanes hold 4 and 11 threads. From clean clones it passed 9 of 9 on
+620de03 in 1,098 s alone, and 11 of 11 on a25d449 in 1,660 s (27.7 min, of
+which 671 s for the `loopback_drain` step's build and run), with the
+partition's sign-off and the top's placement running beside it, against an
+aim of 20 minutes. Later commits change run records, documents, the README
+and `signoff/pending`; CI was run again on the last of them (below).
 
 | Target | Does |
 |---|---|
