@@ -99,7 +99,8 @@ two lanes hold 4 and 11 threads. From clean clones it passed 9 of 9 on
 which 671 s for the `loopback_drain` step's build and run), with the
 partition's sign-off and the top's placement running beside it, against an
 aim of 20 minutes. Later commits change run records, documents, the README
-and `signoff/pending`; CI was run again on the last of them (below).
+and `signoff/pending`. CI passed 11 of 11 again on 87d0709, the last commit
+that changes anything but this README, in 1,416 s with the top's flow beside it.
 
 | Target | Does |
 |---|---|
