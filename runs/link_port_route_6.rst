@@ -145,6 +145,14 @@ SLVT share (check-vt)                          2.63%                2.90%
 The DRC ran on 65 of the die's 322 windows, as before. The drop and power
 rest on the memories' typical-only views and count as estimates.
 
+The top was then taken again to its global route on this run's views
+(``make rebuild-link_cluster-grt``; its synthesis and floorplan were kept,
+because the LEF's content had not changed). The global route read setup
+-43.3 ps and hold -12.4 ps on estimates, no overflow, M6 demand 67,553 of
+2,639,531, and ``make m6-over-partitions`` again 151 to 190 um of top M6
+guides inside each partition. The ECO on that global route and the
+detailed route were not run.
+
 6 Open
 ======
 

@@ -80,3 +80,4 @@ link_cluster_eco_6,link_cluster,routed ECO of route_6 (own timing on the extract
 link_port_route_6,link_port,rebuild to GDS on the loopback mend (871666f); second pass with strap columns past the memories and setup Vt swap,3.2,0.0,9.5,0,0,7472.0,link_port_route_6.rst
 link_port_signoff_7,link_port,sign-off of the first pass (SIGNOFF FAIL: setup -86.4 ps; drop 2.52% VDD),-86.4,,9.6,,0,,link_port_route_6.rst
 link_port_signoff_8,link_port,sign-off of the second pass (SIGNOFF PASS; DRC on 65 of 322 windows),3.2,,9.5,,0,,link_port_route_6.rst
+link_cluster_grt_14,link_cluster,global route on link_port_route_6's views and the RTL of 871666f (not routed),-43.3,-185.1,-12.4,0,,,link_port_route_6.rst
