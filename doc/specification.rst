@@ -1541,18 +1541,17 @@ Run                 Content and check
                     direction must take the same number of cycles, at most
                     3 (``make latency-ports``, also on the final netlists;
                     not one of the sign-off's bench runs).
-``loopback_drain``  ``CONTROL`` bit 0 set and cleared 16 times each on ports 0
-                    and 7 while the partner's last burst drains and the
-                    port's own switch sends a slot in every cycle. Every slot
-                    must reach a switch exactly once, in order and unchanged,
-                    either looped back in 7 cycles or over the line, and
-                    every staging credit and switch entry must come back.
-                    Run by ``make bench`` and in CI, not one of the
-                    sign-off's bench runs, which are twelve at most.
 ``registers``       reset value, access type and width of every register,
                     unlisted addresses, and a second access while the bridge
                     is busy. Every counter is preset with its upper bits set
-                    before the counted traffic.
+                    before the counted traffic. Both resets are then held
+                    and every model is cleared, and ``CONTROL`` bit 0 is set
+                    and cleared 16 times each on ports 0 and 7 while the
+                    partner's last burst drains and the port's own switch
+                    sends a slot in every cycle. Every slot must reach a
+                    switch exactly once, in order and unchanged, either
+                    looped back in 7 cycles or over the line, and every
+                    staging credit and switch entry must come back.
 ``holds``           long ``line_tx_ready`` holds, a staging lane filled to 16
                     beats across a switch reset (on port 3 with a different
                     count in each lane, every lane getting its 16 credits
@@ -1609,4 +1608,5 @@ which the first routed partition and top were built from. A later change to
 the RTL needs a reason from a run report, a review finding or a failing test,
 and the run record that gives the reason names the change. One change has
 been made since, at 871666f: the loopback gate of section 6.4, for the
-failing ``loopback_drain`` case (run record link_port_route_6).
+failing loopback case that the ``registers`` run now carries (run record
+link_port_route_6).

@@ -6,8 +6,8 @@ BENCH_DIR    := build/bench
 BENCH_BINARY := $(BENCH_DIR)/obj/link_cluster_tb
 BENCH_PERIOD := 0.941
 BENCH_TESTS  := workload one_lane paced crc_error replay_errors \
-                link_reset ring_reset switch_reset latency loopback_drain \
-                registers holds startup
+                link_reset ring_reset switch_reset latency registers \
+                holds startup
 
 BENCH_RTL    := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
 BENCH_TB     := tb/bench_pkg.sv tb/switch_model.sv tb/line_channel.sv tb/ring_master.sv tb/link_cluster_tb.sv

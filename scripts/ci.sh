@@ -86,10 +86,6 @@ function_lane() {
 
     await synth_top
     step latency synth_top make check-latency
-
-    # The sign-off bench holds twelve runs at most, so the thirteenth
-    # runs here on its own build of the testbench
-    step loopback - make bench-one TEST=loopback_drain
 }
 
 # ----------------------------------------------------------------------
@@ -104,7 +100,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in function xprop place_port early_port floorplan views_port abstract synth_top early_top latency loopback; do
+for name in function xprop place_port early_port floorplan views_port abstract synth_top early_top latency; do
     if [ "$(cat $log_dir/$name.verdict 2>/dev/null)" = passed ]; then
         passed=$((passed + 1))
     else

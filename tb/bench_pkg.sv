@@ -517,10 +517,23 @@ package bench_pkg;
     // Start of a run
     // ==================================================================
 
+    // Every model of the bench clears its own state on this event, for a
+    // part of a run that starts afresh
+    event clear_models;
+
     // Arrays are cleared here, not where they are declared, because nested
     // array defaults do not compile in the bench's simulator. A gate-level
     // run fills whatever is left uninitialised.
     function automatic void clear_state();
+        tx_interval                                   = 1;
+        tx_burst                                      = 1;
+        probe_cycle                                   = 32'hFFFF_FFFF;
+        marker_cycle                                  = 32'hFFFF_FFFF;
+        measure_stall                                 = 1'b0;
+        watch_port                                    = -1;
+        watch_cycle                                   = 0;
+        timeout_gap_max                               = 0;
+        timeout_gap_min                               = 32'hFFFF_FFFF;
         paced                                         = '{default: 0};
         foreach (rx_depth[i]) rx_depth[i]             = '{default: 0};
         tx_lanes                                      = '{default: 0};

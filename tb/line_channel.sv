@@ -67,30 +67,49 @@ module line_channel
     bit           lane_seen           [LANES];
     int unsigned  lane_last_seq       [LANES];
 
-    // Cleared at time zero, as a gate-level run fills what is left uninitialised
-    initial begin
+    // Cleared at time zero, as a gate-level run fills what is left
+    // uninitialised, and again when a run starts afresh
+    function automatic void clear_model();
         foreach (delay_data[i]) delay_data[i] = '0;
-        delay_valid   = '{default: 0};
-        delay_start   = '{default: 0};
-        delay_corrupt = '{default: 0};
-        delay_intact  = '{default: 0};
+        delay_valid         = '{default: 0};
+        delay_start         = '{default: 0};
+        delay_corrupt       = '{default: 0};
+        delay_intact        = '{default: 0};
+        write_index         = 0;
+        pace_credit         = (SOURCE * 29) % 256;
+        rx_beat             = 0;
         foreach (beats[i]) beats[i] = '0;
-        beat_position = '{default: 0};
-        stored_valid  = '{default: 0};
-        stored_map    = '{default: 0};
-        stored_hash   = '{default: 0};
-        last_send     = '{default: 0};
-        last_credit   = '{default: 0};
-        lane_seen     = '{default: 0};
-        lane_last_seq = '{default: 0};
-    end
+        beat_position       = '{default: 0};
+        beat_count          = 0;
+        synced              = 1'b0;
+        valid_seen          = 1'b0;
+        next_new            = '0;
+        replay_active       = 1'b0;
+        replay_expect       = '0;
+        replay_position     = 0;
+        latest_replay_known = 1'b0;
+        latest_replay_start = '0;
+        stored_valid        = '{default: 0};
+        stored_map          = '{default: 0};
+        stored_hash         = '{default: 0};
+        last_send           = '{default: 0};
+        have_ack            = 1'b0;
+        last_ack            = '0;
+        have_credit         = 1'b0;
+        last_credit         = '{default: 0};
+        held_complaint      = "";
+        complaint_flits     = 0;
+        lane_seen           = '{default: 0};
+        lane_last_seq       = '{default: 0};
+        tx_ready            = 1'b0;
+        rx_valid            = 1'b0;
+        rx_start            = 1'b0;
+        rx_data             = '0;
+    endfunction
 
-    initial begin
-        tx_ready = 1'b0;
-        rx_valid = 1'b0;
-        rx_start = 1'b0;
-        rx_data  = '0;
-    end
+    initial clear_model();
+
+    always @(clear_models) clear_model();
 
     function automatic logic [7:0] distance(logic [7:0] a, logic [7:0] b);
         return a - b;

@@ -333,6 +333,42 @@ module link_cluster_tb;
         wait_links_up(start_limit());
     endtask
 
+    // A later part of a run starts as a run of its own does at time zero.
+    // Both resets are held, and the bench and its models are cleared at an
+    // instant where both clocks have their edges of time zero, so that every
+    // access and write lands on the cycle it would in a run of its own. The
+    // part gets the whole watchdog count again.
+    task automatic start_afresh();
+        real    edge_ns;
+        longint period_ps;
+        longint common_ps;
+        longint now_ps;
+
+        if (u_ring.pending() != 0) begin
+            mismatch($sformatf("ring: %0d frames arrived that no access asked for", u_ring.pending()));
+        end
+        set_link_reset(1'b0);
+        set_ring_reset(1'b0);
+        wait_cycles(64);
+
+        // Link period as the clock runs it, in whole picoseconds
+        @(posedge link_clk);
+        edge_ns = $realtime;
+        @(posedge link_clk);
+        period_ps = longint'(($realtime - edge_ns) * 1000.0);
+        common_ps = period_ps;
+        while (common_ps % longint'(RING_PERIOD_NS * 1000.0) != 0) begin
+            common_ps += period_ps;
+        end
+        now_ps = longint'($realtime * 1000.0);
+        #((common_ps - now_ps % common_ps) / 1000.0);
+
+        -> clear_models;
+        clear_state();
+        watchdog_cycles = cycle + watchdog_cycles;
+        $display("fresh start at %0.3f ns (cycle %0d), both clocks in their phase of time zero", $realtime, cycle);
+    endtask
+
     task automatic measure(int unsigned window, output real slowest_rate, output int slowest_port);
         int unsigned start_count [PORTS];
         real         rate;
@@ -1141,7 +1177,7 @@ module link_cluster_tb;
 
     int unsigned drain_met [PORTS];
 
-    task automatic run_loopback_drain();
+    task automatic loopback_drain();
         int          near;
         int unsigned unfilled;
 
@@ -1409,7 +1445,15 @@ module link_cluster_tb;
         return (shortest == longest) ? $sformatf("%0d", longest) : $sformatf("%0d to %0d", shortest, longest);
     endfunction
 
+    // CONTROL bit 0 belongs to the register map, so the run goes on to the
+    // loopback drain once the register checks are done
     task automatic run_registers();
+        register_checks();
+        start_afresh();
+        loopback_drain();
+    endtask
+
+    task automatic register_checks();
         logic [31:0] status;
         int          nodes [4];
         int          odd_counts;
@@ -2040,7 +2084,6 @@ module link_cluster_tb;
             "ring_reset":     run_ring_reset();
             "switch_reset":   run_switch_reset();
             "latency":        run_latency();
-            "loopback_drain": run_loopback_drain();
             "latency_ports":  run_latency_ports();
             "registers":      run_registers();
             "holds":          run_holds();

@@ -35,10 +35,18 @@ module ring_master
     // Accesses that reached the link half: answered, and not in their own slot
     int unsigned link_accesses = 0;
 
-    initial begin
-        in_valid = 1'b0;
-        in_frame = '0;
-    end
+    // The ring cycle count runs on, as only differences of it are used
+    function automatic void clear_model();
+        arrivals.delete();
+        tag           = 1'b0;
+        link_accesses = 0;
+        in_valid      = 1'b0;
+        in_frame      = '0;
+    endfunction
+
+    initial clear_model();
+
+    always @(clear_models) clear_model();
 
     always @(negedge clk) begin
         ring_cycle++;

@@ -51,14 +51,33 @@ module switch_model
     probe_t      markers [$];
     int unsigned probe_seq = 0;
 
-    // Cleared at time zero, as a gate-level run fills what is left uninitialised
-    initial begin
+    // Cleared at time zero, as a gate-level run fills what is left
+    // uninitialised, and again when a run starts afresh
+    function automatic void clear_model();
         tx_credits       = '{default: 0};
         tx_sent_since_up = '{default: 0};
         rx_outstanding   = '{default: 0};
         rx_owed          = '{default: 0};
         lane_sent_cycle  = '{default: 0};
-    end
+        tx_pointer       = 0;
+        grant_pointer    = 0;
+        link_was_up      = 1'b0;
+        fresh_last_lane  = 0;
+        ready_low_cycles = 0;
+        probes.delete();
+        markers.delete();
+        probe_seq        = 0;
+        tx_valid         = 1'b0;
+        tx_lane          = '0;
+        tx_data          = '0;
+        rx_ready         = 1'b0;
+        rx_credit_valid  = 1'b0;
+        rx_credit_lane   = '0;
+    endfunction
+
+    initial clear_model();
+
+    always @(clear_models) clear_model();
 
     // A loopback beat comes back unchanged, in order, on its own port
     function automatic void check_loopback();
@@ -140,15 +159,6 @@ module switch_model
         marker_max[PORT] = (latency > marker_max[PORT]) ? latency : marker_max[PORT];
         void'(markers.pop_front());
     endfunction
-
-    initial begin
-        tx_valid        = 1'b0;
-        tx_lane         = '0;
-        tx_data         = '0;
-        rx_ready        = 1'b0;
-        rx_credit_valid = 1'b0;
-        rx_credit_lane  = '0;
-    end
 
     always @(posedge clk) begin : step
         bit link_up;
