@@ -81,7 +81,8 @@ TOP_PLACE_SCRIPTS     = $(addprefix $(TOP_DIR)/,station_fence.tcl port_buffers.t
                         place_repair.tcl report_timing.tcl)
 TOP_CTS_SCRIPTS       = $(addprefix $(TOP_DIR)/,cts_prepare.tcl scan_stitch.tcl cts_repair.tcl \
                         clock_report.tcl view_latency.tcl)
-TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl
+TOP_GRT_SCRIPTS       = $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl flow/scripts/route_layers.tcl \
+                        $(TOP_DIR)/route_over_partitions.tcl
 TOP_ECO_SCRIPTS       = $(addprefix $(TOP_DIR)/,eco_shift.tcl eco.tcl eco_place.tcl) \
                         constraints/link_cluster.shift.sdc mk/flow_eco.mk
 TOP_ROUTE_ECO_SCRIPTS = $(addprefix $(TOP_DIR)/,eco_route_names.tcl eco_route_ring.tcl eco_route.tcl \

@@ -23,6 +23,7 @@ set db    [ord::get_db]
 # Route layers and capacity, as in the global route. The early launch
 # below is an edit of the global route's netlist.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(ROOT)/flow/link_cluster/route_over_partitions.tcl
 
 # The routes read back from the shift session's guides left a net of 20
 # pins routed to one of them, and repair_design stopped on it (RSZ-0074,

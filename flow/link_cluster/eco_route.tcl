@@ -196,6 +196,7 @@ utl::info FLW 1185 "$trimmed hold cells that functional hold does not need taken
 # afresh, as the ECO on the global route does. Nets that keep their wires
 # keep them through the detailed route.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(ROOT)/flow/link_cluster/route_over_partitions.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route_start.rpt
 global_route -start_incremental
 

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # 20 minutes in maze routing on one thread, so the top is routed globally
 # afresh here, which gives every net without a wire its guides
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(ROOT)/flow/link_cluster/route_over_partitions.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route_detail.rpt
 
 # Every signal net's wire is destroyed, so that the detailed route starts
@@ -53,6 +54,10 @@ proc ::access_point_pins {log} {
     return [lsort -unique $pins]
 }
 
+# The global route above ends on M8 with no capacity (route_over_partitions.tcl),
+# and the detailed router takes the routing layers last set as its own. Signals
+# stay on M7 and below, since M8 and M9 carry supply only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 

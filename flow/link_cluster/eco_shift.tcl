@@ -113,6 +113,7 @@ utl::info FLW 1125 "Hold repair leaves out paths from [llength $line_inputs] lin
 # Route layers and capacity, as in the global route, and the global
 # route's parasitics; new nets get theirs from the incremental route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(ROOT)/flow/link_cluster/route_over_partitions.tcl
 estimate_parasitics -global_routing
 
 set cells_before [eco_cell_state $block]

@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(ROOT)/flow/link_cluster/route_over_partitions.tcl
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
