@@ -300,9 +300,12 @@ route on M2 to M6 and leave every third M6 track to the top, so over a
 partition the top routes on M7 and those tracks only. The partition's LEF
 abstract covers M6 with one wire-width strip on each of the partition's own
 tracks and leaves the reserved tracks open to the detailed router. The
-global router does not use them: with this abstract and with a whole M6
-cover it gave the same M6 resources and use (run link_port_route_6). The
-following table
+global router does not use them, since it counts a gcell row closed on a
+layer once any obstruction touches it. It also copies a block's
+obstructions on the layer below its top routing layer onto that layer, so
+the top's global route ends on M8 with all of M8's capacity held back,
+which keeps M7 open over the partitions, and its detailed route stops at M7
+(run link_cluster_route_7). The following table
 gives the use of each layer, with the grid's straps as set in
 ``flow/link_cluster/pdn.tcl`` and the signal wire of link_cluster_route_5.
 

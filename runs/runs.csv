@@ -81,3 +81,8 @@ link_port_route_6,link_port,rebuild to GDS on the loopback mend (871666f); secon
 link_port_signoff_7,link_port,sign-off of the first pass (SIGNOFF FAIL: setup -86.4 ps; drop 2.52% VDD),-86.4,,9.6,,0,,link_port_route_6.rst
 link_port_signoff_8,link_port,sign-off of the second pass (SIGNOFF PASS; DRC on 65 of 322 windows),3.2,,9.5,,0,,link_port_route_6.rst
 link_cluster_grt_14,link_cluster,global route on link_port_route_6's views and the RTL of 871666f (not routed),-43.3,-185.1,-12.4,0,,,link_port_route_6.rst
+link_cluster_grt_15,link_cluster,global route with M8 held back as the global router's top layer (M7 open over the partitions),-38.2,-58.0,-12.2,0,,,link_cluster_route_7.rst
+link_cluster_eco_7,link_cluster,ECO on grt_15 (shift and functional sessions; own timing on estimates),-2.6,-18.9,11.5,0,,,link_cluster_route_7.rst
+link_cluster_route_7,link_cluster,detailed route and routed ECO on the RTL of 871666f and link_port_route_6's views (final; project's clock report),10.8,0.0,0.1,0,0,8205.6,link_cluster_route_7.rst
+link_port_signoff_9,link_port,sign-off of link_port_route_6 with the registers run carrying the loopback case (SIGNOFF PASS),3.2,,9.5,,0,,link_port_route_6.rst
+link_cluster_signoff_7,link_cluster,sign-off of route_7 in two parts (all but DRC: slack fails only on the stale hold row; open slew 23 pins and ir; DRC not ended),10.4,,0.1,,,,link_cluster_route_7.rst

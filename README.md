@@ -8,23 +8,23 @@ per virtual lane, builds 512-byte flits with a CRC-32 trailer, keeps a
 The spine holds the register stations of the switch links, the registered
 south-edge boundary, the reset roots and the bridge of the register ring.
 
-<img src="runs/link_cluster_route.png" alt="link_cluster_route_6 final layout" width="360">
+<img src="runs/link_cluster_route.png" alt="link_cluster_route_7 final layout" width="360">
 
-**The design is not signed off.** The RTL changed at 871666f: the switch
-ingress now loops a beat only from the third cycle of CONTROL bit 0, so that
-no slot read from the pool is lost when the loopback is set while the drain
-sends (the `loopback_drain` run fails on the RTL before it). `link_port` was
-rebuilt on it with two ECO-stage fixes and the new abstract, whose M6 cover
-leaves the top's reserved tracks open (link_port_route_6, flow commit
-7eaa2d2); it gives SIGNOFF PASS (link_port_signoff_8). The top has not
-been rebuilt on the new RTL and views: its layout of record is still
-link_cluster_route_6 (commit 75991d3, the RTL before 871666f and
-link_port_route_5), whose sign-off in parts (link_cluster_signoff_6) passes
-setup, the port buffers, power, placement, grid, macros and the logic
-checks, and fails on one func hold endpoint, shift hold into and out of the
-ring bridge and 137 slew pins. DRC, LVS, routing and clock checks were not
-run on route_6. Every figure below names the run and the commit whose flow
-made it.
+**The design is not signed off.** Both levels are built on the RTL of
+871666f, whose switch ingress loops a beat only from the third cycle of
+CONTROL bit 0, so that no slot read from the pool is lost when the loopback
+is set while the drain sends (the `registers` run fails on the RTL before
+it). `link_port` (link_port_route_6, flow commit 7eaa2d2) gives SIGNOFF
+PASS with the current bench (link_port_signoff_9, 0128a0a). The top was
+rebuilt on it (link_cluster_route_7, flow commit 298aafc), with M7 opened
+over the partitions in its global route. Its sign-off in two parts
+(link_cluster_signoff_7, sign-off 1.6d) passes setup and hold in both modes
+at every corner, LVS, gate-level simulation, mutants, power, the port
+buffers, routing, clocks and the logic checks. It fails on 23 slew pins at
+SS and on the IR check's open row, and its slack check failed only because
+the pending hold row had nothing left to cover (the row is removed). The
+top's DRC had not ended when these figures were taken. Every figure below
+names the run and the commit whose flow made it.
 
 ## Targets and results
 
@@ -39,52 +39,59 @@ typical-only memory models.
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 each way on all eight ports, RTL and gate level | `runs/latency_ports.txt` (link_cluster_route_5 netlists), dd8960c |
 | Coverage of lines and branches | at least 90% | top 98.9% and 98.2%; partition 100% and 99.7% | bench_mutants_2, 50488da; bench_mutants_3, aeba8cf |
 | Drawn mutants caught | all answered | top 30 of 30, 19 of 20 in control; partition 27 of 30, 18 of 20 (the top's survivor 90 and the partition's five left need more pool slots than the bound of 64) | bench_mutants_2; bench_mutants_3 |
-| `link_port` setup and hold, extracted, every mode and corner | not negative | +3.2 ps, +9.5 ps | link_port_signoff_8 on link_port_route_6, 7eaa2d2 |
+| `link_port` setup and hold, extracted, every mode and corner | not negative | +3.2 ps, +9.5 ps | link_port_signoff_9 on link_port_route_6, 7eaa2d2 |
 | `link_port` static drop | 1.0% | 0.86% VDD, 0.78% VSS (est.) | link_port_signoff_8, 7eaa2d2 |
-| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | link_port_signoff_8, 7eaa2d2 |
-| `link_cluster` setup, extracted | not negative | +2.6 ps func SS, met in both modes at every corner | link_cluster_signoff_6 on link_cluster_route_6, 75991d3 |
-| `link_cluster` hold, extracted | not negative | func -7.5 ps FF (one endpoint, from the early reset stage); shift -29.0 ps SS, -27.8 ps FF, in and out of the ring bridge | link_cluster_signoff_6 |
-| `link_cluster` slew | 320 ps | 137 pins over at SS (worst 396.8 ps), 1 at FF | link_cluster_signoff_6 |
-| Every signal port on a buffer | yes | yes | link_cluster_signoff_6 |
-| Mean insertion delay of the top | about 300 ps | 526.5 ps SS, 362.0 ps FF extracted (project's clock report) | link_cluster_route_6 |
-| Skew across a partition boundary | 30 ps | up to 47.5 ps (u_port2) | link_cluster_route_6 |
-| `link_cluster` detailed route | clean | 0 violations after 8 iterations | link_cluster_route_6 |
-| `link_cluster` LVS | clean | 0 shorts, 0 of 64,065 nets open (route_5; not run on route_6) | link_cluster_signoff_5 |
-| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | one rule, M5.AUX.3, 42 markers, in the partition's grid (fixed in link_port_route_5); not run on route_6 | link_cluster_drc_5 on link_cluster_route_5 |
-| `link_cluster` static drop | 2.0% | sign-off 38.8% VDD, 39.9% VSS (one terminal per partition pin rectangle, open row); own check 1.26% VDD, 1.01% VSS on route_5 (est.) | link_cluster_signoff_6; link_cluster_ir_try |
-| `link_cluster` power, workload at TT | (no limit) | 1,115.2 mW (est.) | link_cluster_signoff_6, 75991d3 |
-| Flat timing of both levels | not negative | func -16.7 ps setup SS, -11.9 ps hold FF; shift -80.9 ps hold SS (est.) | link_cluster_flat_2, b07d446 |
-| Outlines | 29,500 and 369,000 um2 | 29,470.2 um2; 632.7 x 581.9 um (368,139 um2) | link_port_signoff_8; link_cluster_route_6 |
-| SLVT share of cells, each level | at most 25% | `link_port` 2.90% of 54,826 cells on its final layout; `link_cluster` not measured on a final layout of the current flow (0.02% at its placement, before the SLVT tree) | `make check-vt`; link_port_route_6, 7eaa2d2 |
+| `link_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the `registers` run carrying the loopback case | link_port_signoff_9, 0128a0a |
+| `link_cluster` setup, extracted | not negative | +10.4 ps func SS, met in both modes at every corner | link_cluster_signoff_7 on link_cluster_route_7, 298aafc |
+| `link_cluster` hold, extracted | not negative | func +0.1 ps FF, +38.9 ps SS; shift +0.1 ps FF, +27.3 ps SS | link_cluster_signoff_7 |
+| `link_cluster` slew | 320 ps | 23 pins over at SS (worst 352.3 ps), none at TT or FF | link_cluster_signoff_7 |
+| Every signal port on a buffer | yes | yes | link_cluster_signoff_7 |
+| Mean insertion delay of the top | about 300 ps | 508.7 ps SS, 355.5 ps FF extracted (project's clock report) | link_cluster_route_7 |
+| Skew across a partition boundary | 30 ps | up to 64.9 ps (u_port0, u_port7) | link_cluster_route_7 |
+| `link_cluster` detailed route | clean | 0 violations after 6 iterations, in the routed ECO's route of every signal net | link_cluster_route_7 |
+| `link_cluster` LVS | clean | pass | link_cluster_signoff_7 |
+| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | not judged on route_7 (the run had not ended when these figures were taken); on route_5 one rule, M5.AUX.3, 42 markers, in the partition's grid, fixed in link_port_route_5 | link_cluster_drc_5 on link_cluster_route_5 |
+| `link_cluster` static drop | 2.0% | sign-off 38.86% VDD, 39.91% VSS (one terminal per partition pin rectangle, open row); own check 1.26% VDD, 1.01% VSS on route_5 (est.) | link_cluster_signoff_7; link_cluster_ir_try |
+| `link_cluster` power, workload at TT | (no limit) | 1,116.8 mW (est.) | link_cluster_signoff_7, 298aafc |
+| Flat timing of both levels | not negative | func -7.5 ps setup SS (line inputs), +0.1 ps hold FF; shift met | `make flat-timing` on link_cluster_signoff_7 and link_port_signoff_9, 298aafc |
+| Outlines | 29,500 and 369,000 um2 | 29,470.2 um2; 632.7 x 581.9 um (368,139 um2) | link_port_signoff_9; link_cluster_route_7 |
+| SLVT share of cells, each level | at most 25% | `link_port` 2.90% of 54,826 cells; `link_cluster` 3.18% of 56,500 top cells; both on their final layouts | `make check-vt`; link_port_route_6, 7eaa2d2; link_cluster_route_7, 298aafc |
 | `link_port` starting utilization | 52% | 51.9% at placement (55.4% on the final layout) | `make check-floorplan`, `make check-vt`; link_port_route_6, 7eaa2d2 |
-| Plain channels between partitions | at most 12 um | widest 10.092 um (six channels, 9.900 to 10.092 um) | channel report of `check-vt-link_cluster` on the top's placement, 871666f (its layer part fails there: no routed net) |
-| Routing layers | partitions M1 to M6, a third of M6 reserved; top M1 to M7; M8 and M9 power | `link_port` signals on M1 to M6, 683 of 2,051 M6 tracks reserved; top not measured on a final layout of the current flow | `make check-vt`, `make check-abstract`; link_port_route_6, 7eaa2d2 |
-| Reserved M6 tracks usable by the top | over every partition | open in the abstract (0 of 683 covered); the top's global router does not use them (same M6 use as with a whole cover); no top detailed route on the new abstract yet | link_port_route_6, efaf975 |
+| Plain channels between partitions | at most 12 um | widest 10.092 um (six channels, 9.900 to 10.092 um) | `make check-vt-link_cluster` on link_cluster_route_7 |
+| Routing layers | partitions M1 to M6, a third of M6 reserved; top M1 to M7; M8 and M9 power | `link_port` signals on M1 to M6, 683 of 2,051 M6 tracks reserved; top signals on M1 to M7, supply alone on M8 and M9 | `make check-vt`, `make check-abstract`; link_port_route_6; link_cluster_route_7 |
+| Reserved M6 tracks usable by the top | over every partition | not met: open in the abstract (0 of 683 covered), but the global router counts them closed under any obstruction, so the top routes only 21 to 48 um of M6 inside each partition, at its edges | link_cluster_route_7, section 2 |
 
 ## What is closed and what is open
 
 Closed: specification, reference and Murphi models, RTL (frozen at a1d04bb,
-changed once at 871666f for the loopback), the testbench with thirteen runs
-(twelve in the sign-off's bench, which allows no more; `loopback_drain` runs
-in `make bench` and in CI), scan shift through every chain, the partition
-abstract with the reserved M6 tracks open (`make check-abstract`), and the
-integration notes, bus plan, flat timing and hand-off views, whose figures
-are still link_cluster_route_5's.
+changed once at 871666f for the loopback), the testbench with twelve runs,
+all in the sign-off's bench (the `registers` run ends with the loopback case
+that failed before 871666f), scan shift through every chain, the partition
+and its sign-off, the partition abstract with the reserved M6 tracks open
+(`make check-abstract`), and the top's layout with setup, hold, LVS,
+SLVT share, layers and channels met. The integration notes, bus plan and
+hand-off views still give link_cluster_route_5's figures.
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- the top on the new RTL and views: not rebuilt; `make rebuild-link_cluster`
-  takes it from synthesis to its final layout (about five hours on 8
-  threads, routed ECO included), then its sign-off and own checks;
-- the reserved M6 tracks over a partition: the top's global router does not
-  use them with the new abstract either (link_port_route_6, section 4);
-- on link_cluster_route_6 (old RTL): top hold (func -7.5 ps FF, shift
-  -29.0 ps) and slew (137 pins), which its routed ECO repairs in its own
-  timing; the tree's 526.5 ps of mean insertion (target about 300 ps) and
-  47.5 ps of boundary skew (target 30); DRC, LVS, routing and clock checks,
-  gate-level simulation and the own checks not run;
-- the top's IR row: one terminal per partition pin rectangle (38.8%);
-  pins split at the partition's V5 cuts read 1.53% but clip the top's vias.
+- top slew: 23 pins over 320 ps at SS on link_cluster_route_7; the routed
+  ECO repairs slew on its own extraction and then routes every net again,
+  so no repair has seen the final wires;
+- the reserved M6 tracks over a partition: the top's global router counts
+  a gcell row closed under any obstruction, so the top does not route on
+  them (link_cluster_route_7, section 2);
+- the tree's 508.7 ps of mean insertion (target about 300 ps) and 64.9 ps
+  of boundary skew (target 30), and one port register 52.0 ps off the
+  mean against a 47 ps window;
+- the top's IR row: one terminal per partition pin rectangle (38.86%);
+  pins split at the partition's V5 cuts read 1.53% but clip the top's vias;
+- the flow's own detailed route of the top takes M8 as its top layer from
+  the global route and put 177 um of signal wire there; the routed ECO
+  routes every net again on M2 to M7, so the final layout has none, but the
+  route stage itself is not yet mended;
+- the top's DRC on route_7 (not ended), flat setup at SS (-7.5 ps on the
+  line inputs, `make flat-timing`), and the hand-off views, bus plan and
+  integration notes, which still give link_cluster_route_5's figures.
 
 ## Building and testing
 
@@ -92,15 +99,12 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks beside the
 partition's flow through global placement with `signoff run --early`, the
 floorplan and scan check, the partition's views and `make check-abstract`
-on them, the top's synthesis with `signoff run --early`, the register-stage
-count and the `loopback_drain` run on its own build of the testbench. The
-two lanes hold 4 and 11 threads. From clean clones it passed 9 of 9 on
-620de03 in 1,098 s alone, and 11 of 11 on a25d449 in 1,660 s (27.7 min, of
-which 671 s for the `loopback_drain` step's build and run), with the
-partition's sign-off and the top's placement running beside it, against an
-aim of 20 minutes. Later commits change run records, documents, the README
-and `signoff/pending`. CI passed 11 of 11 again on 87d0709, the last commit
-that changes anything but this README, in 1,416 s with the top's flow beside it.
+on them, the top's synthesis with `signoff run --early` and the
+register-stage count. The two lanes hold 4 and 11 threads, against an aim
+of 20 minutes. From a clean clone of 298aafc it passed 10 of 10 in 946 s,
+with the top's final stage and the partition's sign-off running beside it.
+Later commits change run records, documents, the README and
+`signoff/pending`.
 
 | Target | Does |
 |---|---|
