@@ -178,7 +178,7 @@ edges.
 ``signoff run signoff/link_cluster.toml`` (sign-off 1.6d) judged the final
 layout in two parts started together, each with its own output folder:
 every check but DRC (``--only``, 8 cores) and DRC alone (4 cores). The
-table gives the verdicts as the session left them.
+table gives the verdicts.
 
 =============  =======  ==========================================================
 Check          Result   Figure
@@ -198,10 +198,11 @@ corners        pass     11 items
 grid, macros   pass     7 and 7 items
 power          pass     1,116.8 mW, workload at TT (est.)
 lvs            pass
-slack          fail     only on the pending hold row, which has nothing left to
+slack          fail     only on the pending hold row, which had nothing left to
                         cover and is removed: setup +10.4 ps func SS, hold +0.1 ps
                         FF and +38.9 ps SS in func, +0.1 ps FF and +27.3 ps SS in
-                        shift, met at every corner
+                        shift, met at every corner. Run again alone after the
+                        row's removal (``--only slack``), it passes
 electrical     open     slew 23 pins over 320 ps at SS in both modes, worst
                         352.3 ps at ``u_station_rx_b3.credit_lane_out[2]$_DFF_P_/D``;
                         none at TT or FF
@@ -212,9 +213,9 @@ constrained    pass     19 items
 sdc            pass     21 items
 routing        pass     6 items
 levels, goals  pass     1 and 2 items
-drc            no       the DRC part had judged 124 of 756 windows after 40
-               verdict  minutes on 4 cores and had not ended when these figures
-                        were taken
+drc            no       the DRC part, on 4 cores, was stopped by hand after
+               verdict  51 minutes, with 211 of its 756 windows written, so that
+                        CI could have the machine; it gave no verdict
 =============  =======  ==========================================================
 
 The partition was signed off again at 0128a0a with the merged bench

@@ -22,9 +22,9 @@ over the partitions in its global route. Its sign-off in two parts
 at every corner, LVS, gate-level simulation, mutants, power, the port
 buffers, routing, clocks and the logic checks. It fails on 23 slew pins at
 SS and on the IR check's open row, and its slack check failed only because
-the pending hold row had nothing left to cover (the row is removed). The
-top's DRC had not ended when these figures were taken. Every figure below
-names the run and the commit whose flow made it.
+the pending hold row had nothing left to cover; with the row removed it
+passes. The top's DRC was stopped after 211 of its 756 windows, without a
+verdict. Every figure below names the run and the commit whose flow made it.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ typical-only memory models.
 | Skew across a partition boundary | 30 ps | up to 64.9 ps (u_port0, u_port7) | link_cluster_route_7 |
 | `link_cluster` detailed route | clean | 0 violations after 6 iterations, in the routed ECO's route of every signal net | link_cluster_route_7 |
 | `link_cluster` LVS | clean | pass | link_cluster_signoff_7 |
-| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | not judged on route_7 (the run had not ended when these figures were taken); on route_5 one rule, M5.AUX.3, 42 markers, in the partition's grid, fixed in link_port_route_5 | link_cluster_drc_5 on link_cluster_route_5 |
+| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | not judged on route_7 (stopped after 211 of 756 windows); on route_5 one rule, M5.AUX.3, 42 markers, in the partition's grid, fixed in link_port_route_5 | link_cluster_drc_5 on link_cluster_route_5 |
 | `link_cluster` static drop | 2.0% | sign-off 38.86% VDD, 39.91% VSS (one terminal per partition pin rectangle, open row); own check 1.26% VDD, 1.01% VSS on route_5 (est.) | link_cluster_signoff_7; link_cluster_ir_try |
 | `link_cluster` power, workload at TT | (no limit) | 1,116.8 mW (est.) | link_cluster_signoff_7, 298aafc |
 | Flat timing of both levels | not negative | func -7.5 ps setup SS (line inputs), +0.1 ps hold FF; shift met | `make flat-timing` on link_cluster_signoff_7 and link_port_signoff_9, 298aafc |
@@ -89,7 +89,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
   the global route and put 177 um of signal wire there; the routed ECO
   routes every net again on M2 to M7, so the final layout has none, but the
   route stage itself is not yet mended;
-- the top's DRC on route_7 (not ended), flat setup at SS (-7.5 ps on the
+- the top's DRC on route_7 (stopped without a verdict), flat setup at SS (-7.5 ps on the
   line inputs, `make flat-timing`), and the hand-off views, bus plan and
   integration notes, which still give link_cluster_route_5's figures.
 
