@@ -102,9 +102,9 @@ floorplan and scan check, the partition's views and `make check-abstract`
 on them, the top's synthesis with `signoff run --early` and the
 register-stage count. The two lanes hold 4 and 11 threads, against an aim
 of 20 minutes. From a clean clone of 298aafc it passed 10 of 10 in 946 s,
-with the top's final stage and the partition's sign-off running beside it.
-Later commits change run records, documents, the README and
-`signoff/pending`.
+with the top's final stage and the partition's sign-off running beside it,
+and from one of 6b06b6a in 826 s, with a sign-off slack check beside it.
+Later commits change run records, the README and `signoff/pending`.
 
 | Target | Does |
 |---|---|
