@@ -1506,10 +1506,12 @@ Run                 Content and check
                     ``line_tx_ready`` high. Prints
                     ``FIGURE slots_per_kcycle N``, the payload slots delivered
                     per 1000 cycles on the slowest port and direction, which
-                    must be at least 937.0 (937.5 ideal). Its activity gives
+                    must be 937.5, one flit every 16 cycles. Its activity gives
                     the power figures.
-``one_lane``        one lane alone at full rate, which must reach the same
-                    rate, lane k on port k and then lane k+4 on port k
+``one_lane``        one lane alone at full rate, lane k on port k and then
+                    lane k+4 on port k. The first window of 4,096 cycles must
+                    give 937.5; the second, of 2,048 cycles, allows one flit
+                    less.
 ``paced``           ``line_tx_ready`` paced at the 200G rate over a 510-cycle
                     round trip. The window must never stall the transmitter.
 ``crc_error``       one corrupted data flit on line 0 in full traffic at a

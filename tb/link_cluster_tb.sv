@@ -474,6 +474,11 @@ module link_cluster_tb;
         end
     endtask
 
+    // Full rate: one flit of SLOTS payload slots every BEATS cycles, 937.5
+    // slots per 1000 cycles. A 4,096-cycle window holds 256 flit times,
+    // so a port at full rate gives exactly this figure there.
+    localparam real FULL_RATE = 1000.0 * SLOTS / BEATS;
+
     task automatic run_workload();
         real         slowest;
         int          port;
@@ -491,9 +496,9 @@ module link_cluster_tb;
         $display("FIGURE pool_slots_peak %0d", pool_peak);
         $display("slowest port %0d", port);
         $display("FIGURE slots_per_kcycle %0.1f", slowest);
-        if (slowest < 937.0) begin
-            mismatch($sformatf("port %0d: %0.1f slots per 1000 cycles, the specification asks at least 937",
-                               port, slowest));
+        if (slowest < FULL_RATE) begin
+            mismatch($sformatf("port %0d: %0.1f slots per 1000 cycles, the specification asks %0.1f",
+                               port, slowest, FULL_RATE));
         end
 
         // A beat every third cycle leaves most slots of every flit empty.
@@ -528,9 +533,9 @@ module link_cluster_tb;
         wait_cycles(2000);
         measure(4096, slowest, port);
         $display("FIGURE one_lane_slots_per_kcycle %0.1f", slowest);
-        if (slowest < 937.0) begin
-            mismatch($sformatf("port %0d: one lane alone gives %0.1f slots per 1000 cycles, expected 937.5",
-                               port, slowest));
+        if (slowest < FULL_RATE) begin
+            mismatch($sformatf("port %0d: one lane alone gives %0.1f slots per 1000 cycles, expected %0.1f",
+                               port, slowest, FULL_RATE));
         end
 
         for (int k = 0; k < PORTS; k++) begin

@@ -34,7 +34,7 @@ typical-only memory models.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload slots per 1000 cycles, slowest port | at least 937 | 937.5 | link_port_signoff_8, 7eaa2d2 |
+| Payload slots per 1000 cycles, slowest port | 937.5, one flit every 16 cycles | 937.5 | link_port_signoff_8, 7eaa2d2 |
 | Recovery from one corrupted flit at a 256-cycle round trip, from its trailer leaving on `line0_tx` to its first slot reaching the switch on `sw1_rx` | within 512 cycles | 443 cycles | link_port_signoff_8, 7eaa2d2 |
 | Switch-side latency, port flop to south-edge flop | at most 3 cycles each way, equal on all ports | 3 each way on all eight ports, RTL and gate level | `runs/latency_ports.txt` (link_cluster_route_5 netlists), dd8960c |
 | Coverage of lines and branches | at least 90% | top 98.9% and 98.2%; partition 100% and 99.7% | bench_mutants_2, 50488da; bench_mutants_3, aeba8cf |
