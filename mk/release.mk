@@ -89,6 +89,7 @@ TOP_ROUTE_ECO_SCRIPTS = $(addprefix $(TOP_DIR)/,eco_route_names.tcl eco_route_ri
                         eco_route_shift.tcl eco_route_detail.tcl eco_route_common.tcl eco_place.tcl net_names.tcl) \
                         flow/scripts/extract_spef.tcl flow/scripts/net_wires.tcl flow/scripts/router_count.tcl \
                         constraints/link_cluster.shift.sdc mk/flow_eco_route.mk
+TOP_SLEW_SCRIPTS      = $(TOP_DIR)/eco_slew.tcl flow/scripts/extract_spef.tcl mk/flow_eco_slew.mk
 TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/net_names.tcl $(TOP_DIR)/clock_report.tcl
 
 # The top in three steps, so that a trial can stop at placement or at
@@ -147,8 +148,11 @@ route_clean = test -f $(1) && ! grep -q 'violation type:' $(1) || \
 # (about three hours on 8 threads, link_cluster_eco_3). TOP_ROUTE_ECO=0
 # takes the routed top to the final stage as the detailed route left it.
 TOP_ROUTE_ECO ?= 1
+
+# The routed ECO is followed by the slew repair on its final wires, which
+# swaps threshold voltages only (mk/flow_eco_slew.mk).
 ifeq ($(TOP_ROUTE_ECO),1)
-TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed_eco
+TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed_slew
 else
 TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed
 endif
@@ -163,6 +167,9 @@ ifeq ($(TOP_ROUTE_ECO),1)
 	$(STAGE) top-route-eco $(TOP_WORK_DIR)/routed_eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
 	    $(TOP_ROUTE_ECO_SCRIPTS) \
 	    -- $(RELEASE_MAKE) eco-route-link_cluster
+	$(STAGE) top-slew $(TOP_WORK_DIR)/routed_slew.odb $(TOP_WORK_DIR)/routed_eco.odb $(TOP_CONFIG) \
+	    $(TOP_SLEW_SCRIPTS) \
+	    -- $(RELEASE_MAKE) eco-slew-link_cluster
 endif
 	$(STAGE) top-final $(TOP_WORK_DIR)/final.gds $(TOP_FINAL_FROM).odb $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS) \
 	    $(PORT_RESULTS)/6_final.gds \
