@@ -89,6 +89,7 @@ TOP_ROUTE_ECO_SCRIPTS = $(addprefix $(TOP_DIR)/,eco_route_names.tcl eco_route_ri
                         eco_route_shift.tcl eco_route_detail.tcl eco_route_common.tcl eco_place.tcl net_names.tcl) \
                         flow/scripts/extract_spef.tcl flow/scripts/net_wires.tcl flow/scripts/router_count.tcl \
                         constraints/link_cluster.shift.sdc mk/flow_eco_route.mk
+TOP_ROUTE_SCRIPTS     = $(TOP_DIR)/route_detail_layers.tcl
 TOP_SLEW_SCRIPTS      = $(TOP_DIR)/eco_slew.tcl flow/scripts/extract_spef.tcl mk/flow_eco_slew.mk
 TOP_FINAL_SCRIPTS     = $(TOP_DIR)/final_rc.tcl $(TOP_DIR)/net_names.tcl $(TOP_DIR)/clock_report.tcl
 
@@ -158,10 +159,10 @@ TOP_FINAL_FROM = $(TOP_WORK_DIR)/routed
 endif
 
 rebuild-link_cluster: rebuild-link_cluster-eco
-	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) \
+	$(STAGE) top-route $(TOP_WORK_DIR)/routed.odb $(TOP_ROUTE_FROM).odb $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS) \
 	    -- bash -c "cp $(TOP_ROUTE_FROM).odb $(TOP_RESULTS_DIR)/5_1_grt.odb && \
 	                cp $(TOP_ROUTE_FROM).sdc $(TOP_RESULTS_DIR)/5_1_grt.sdc && \
-	                $(RELEASE_MAKE) route-link_cluster && \
+	                $(RELEASE_MAKE) route-link_cluster PRE_DETAIL_ROUTE_TCL=$(ROOT)/$(TOP_ROUTE_SCRIPTS) && \
 	                $(call route_clean,$(TOP_WORK_DIR)/reports/asap7/link_cluster/base/5_route_drc.rpt)"
 ifeq ($(TOP_ROUTE_ECO),1)
 	$(STAGE) top-route-eco $(TOP_WORK_DIR)/routed_eco.odb $(TOP_WORK_DIR)/routed.odb $(TOP_CONFIG) \
