@@ -21,7 +21,7 @@ endif
 # layout is given by its files, and a missing one shows the target
 # failing:
 #   make views VIEWS_ODB_link_cluster=DIR/6_final.odb VIEWS_GDS_link_cluster=DIR/6_final.gds
-signoff_file = $(addprefix $(ROOT)/,$(shell sed -n 's/^$(2) *= *"\(.*\)"$$/\1/p' $(ROOT)/signoff/$(1).toml))
+signoff_file = $(addprefix $(ROOT)/,$(shell sed -n '/^\[files\]/,/^\[/ s/^$(2) *= *"\(.*\)"$$/\1/p' $(ROOT)/signoff/$(1).toml))
 
 VIEWS_ODB_link_port    ?= $(call signoff_file,link_port,odb)
 VIEWS_GDS_link_port    ?= $(call signoff_file,link_port,gds)
