@@ -164,6 +164,31 @@ path of those columns and not in the mesh. The overlapping abstract and
 a change of the grid at the edge columns need a full rebuild of the top,
 which was not started.
 
+A second study traced the edge columns' current. Each column's rails
+reach the grid only through a thin M5 strip (0.12 um, about 3.9 ohm/um)
+beside each partition, fed at its two ends, and the strip alone accounts
+for about 18 of the 28 mV. pdngen does join the strip to the edge M7
+strap through M6 pieces with V5 and V6 cuts, but ``post_pdn.tcl`` removes
+every M6 piece and V5 outside the partition columns (FLW-1205, 194 pieces
+and 314 cuts), so the V6 pads over the strip carry no current. Keeping
+the pieces that lie clear of the partitions' line-pin heights (110 of
+194, plus 188 V5 cuts) left the V6, V7 and V8 cuts over every partition
+unchanged in the study's rebuild and kept every added shape at least
+0.36 um from a partition outline. OpenROAD's ``analyze_power_grid`` on the
+route_8 database with those shapes added, with 44 mW in the top's cells
+alone, gave these drops:
+
+==========  ===============  ===============
+Net         route_8          shapes added
+==========  ===============  ===============
+VDD         29.8 mV (4.25%)  7.75 mV (1.11%)
+VSS         31.7 mV (4.53%)  7.08 mV (1.01%)
+==========  ===============  ===============
+
+The worst node then lies on the spine, and the edge columns read about
+4.4 mV. The change was not routed, and its effect on the top's M6 signal
+wires, DRC and LVS is not known.
+
 6 Flat timing
 =============
 

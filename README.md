@@ -70,8 +70,8 @@ all in the sign-off's bench (the `registers` run ends with the loopback case
 that failed before 871666f), scan shift through every chain, the partition
 and its sign-off, the partition abstract with the reserved M6 tracks open
 (`make check-abstract`), and the top's layout with setup, hold, LVS, DRC in
-the sampled windows, SLVT share, layers and channels met. The bus plan and
-hand-off views are written from link_cluster_route_8.
+the sampled windows, SLVT share, layers and channels met. The integration notes, bus plan
+and hand-off views are written from link_cluster_route_8.
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
