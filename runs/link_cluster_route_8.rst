@@ -104,7 +104,12 @@ lvs, routing   pass     7 and 6 items
 The other checks (lock, size, structure, crossings, design, equiv, bench,
 rtl, coverage, placement, gatesim, parasitics, corners, grid, mutants,
 macros, exceptions, clocks, constrained, sdc, levels) passed as on
-route_7. The stale DRC row is removed from ``signoff/pending``.
+route_7. The stale DRC row is removed from ``signoff/pending``. Run again
+alone on the same layout (``--only drc -j 10``, 48 minutes), the DRC
+passed on the same 756 windows::
+
+    PASS  drc          3 of 3 items passed, 2895 s
+            note: the deck ran on 756 of the die's 3776 windows; --seed draws others
 
 5 IR drop with overlapping pin pieces
 =====================================

@@ -22,7 +22,7 @@ link_cluster_route_7 with a slew repair on its final wires, which swapped
 (link_cluster_signoff_8, sign-off 1.6d) passes setup and hold in both modes
 at every corner, LVS, routing, gate-level simulation, mutants, power, the
 goals and the logic checks, and its DRC found no judged rule broken in all
-756 sampled windows. It fails on one slew pin at SS (321.2 ps against
+756 sampled windows (run again alone, it passes). It fails on one slew pin at SS (321.2 ps against
 320), on the IR check's open row, and on a DRC pending row that had
 nothing left to cover and is now removed. Every figure below names the run
 and the commit whose flow made it.
@@ -51,7 +51,7 @@ typical-only memory models.
 | Skew across a partition boundary | 30 ps | up to 64.9 ps (u_port0, u_port7) | link_cluster_route_8 |
 | `link_cluster` detailed route | clean | 0 violations after 6 iterations, in the routed ECO's route of every signal net | link_cluster_route_7 |
 | `link_cluster` LVS | clean | pass | link_cluster_signoff_8 |
-| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | none in all 756 windows (408,539 markers in 16 rules that stock blocks break too, not judged) | link_cluster_signoff_8 |
+| `link_cluster` DRC (756 of 3,776 windows) | no rule beyond a stock block's | none in all 756 windows (408,539 markers in 16 rules that stock blocks break too, not judged); pass when run again alone after the stale row's removal | link_cluster_signoff_8 |
 | `link_cluster` static drop | 2.0% | sign-off 38.86% VDD, 39.91% VSS (one terminal per partition pin rectangle, open row); with overlapping pin pieces 1.29% and 1.28% but 4.12% and 4.68% in the edge columns of line port buffers (trial) | link_cluster_signoff_8; link_cluster_route_8, section 5 |
 | `link_cluster` power, workload at TT | (no limit) | 1,116.8 mW (est.) | link_cluster_signoff_8, 7e6f842 |
 | Flat timing of both levels | not negative | func -7.5 ps setup SS (line inputs), +0.1 ps hold FF; shift met | link_cluster_flat_3 (`make flat-timing` on link_cluster_signoff_8 and link_port_signoff_9), 7e6f842 |
