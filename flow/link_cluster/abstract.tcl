@@ -70,5 +70,6 @@ write_timing_model -library_name link_port_$corner -cell_name link_port \
 if {$corner eq "slow"} {
     source [file join [file dirname [info script]] .. scripts abstract_lef.tcl]
     write_reserved_lef $views/link_port.lef
+    write_supply_pieces $views/link_port.lef 1.2
 }
 report_checks -path_delay max -group_path_count 1 -format end

@@ -315,3 +315,87 @@ proc write_reserved_lef {file} {
     utl::info FLW 1425 [format "M6 cover of %s: %d strips, %d other shapes, %d reserved tracks" \
         [$block getName] [llength $strips] [llength $extra] [llength $reserved]]
 }
+
+# ----------------------------------------------------------------------
+# Supply pins in pieces
+# ----------------------------------------------------------------------
+
+# The top's IR check feeds each supply pin rectangle at its middle, which
+# sends a whole strap's current along 32 nm of M6 to the nearest top
+# strap. Each M6 strap is cut at the midpoints between its own V5 cuts,
+# and each piece reaches past its neighbours by the overlap, so that any
+# top V6 array lies wholly inside one piece. With abutting pieces pdngen
+# clipped an array where a piece ended under an M7 strap.
+proc write_supply_pieces {file overlap} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round($overlap * $dbu)}]
+
+    # V5 cuts of the supply nets, in the LEF's frame
+    set cuts [dict create VDD {} VSS {}]
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                foreach shape [$via getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] eq "V5"} {
+                        lassign [$box getViaXY] x y
+                        dict lappend cuts $name [list [expr {$x - [$die xMin]}] [expr {$y - [$die yMin]}]]
+                        break
+                    }
+                }
+            }
+        }
+    }
+
+    set text [read [set channel [open $file]]]
+    close $channel
+    set digits [string length [expr {$dbu - 1}]]
+    set pieces [dict create VDD 0 VSS 0]
+    set pin    ""
+    set layer  ""
+    set output {}
+    foreach line [split $text \n] {
+        regexp {^  PIN (VDD|VSS)$} $line -> pin
+        if {$pin ne "" && $line eq "  END $pin"} { set pin "" }
+        regexp {^\s+LAYER (\S+) ;$} $line -> layer
+        if {$pin eq "" || ![regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+            lappend output $line
+            continue
+        }
+        if {$layer ne "M6"} {
+            utl::error FLW 1426 "$pin pin shape on $layer, expected M6"
+        }
+        lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] left bottom right top
+        set xs {}
+        foreach cut [dict get $cuts $pin] {
+            lassign $cut x y
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { lappend xs $x }
+        }
+        set xs [lsort -integer -unique $xs]
+        if {![llength $xs]} {
+            utl::error FLW 1427 "$pin strap at y $y0 to $y1 has no V5 cut"
+        }
+        set bounds [list $left]
+        foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] { lappend bounds [expr {($a + $b) / 2}] }
+        lappend bounds $right
+        foreach a [lrange $bounds 0 end-1] b [lrange $bounds 1 end] {
+            set start [expr {max($left, $a - $reach)}]
+            set end   [expr {min($right, $b + $reach)}]
+            lappend output [format "%sRECT  %.${digits}f %s %.${digits}f %s ;" $indent \
+                [expr {double($start) / $dbu}] $y0 [expr {double($end) / $dbu}] $y1]
+            dict incr pieces $pin
+        }
+    }
+    dict for {name count} $pieces {
+        if {$count == 0} { utl::error FLW 1428 "No M6 pin shape of $name in $file" }
+        utl::info FLW 1429 "$name pin straps in $count pieces at [llength [dict get $cuts $name]] V5 cuts, $overlap um overlap"
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+}
