@@ -27,6 +27,15 @@ goals and the logic checks, and its DRC found no judged rule broken in all
 nothing left to cover and is now removed. Every figure below names the run
 and the commit whose flow made it.
 
+The flow has moved on since route_8. 532863e gives the partition's supply
+pins as overlapping pieces and keeps the M6 pieces that feed the line
+strips' rails, both for the IR row, and b23010a holds the top's detailed
+route to M2 to M7. The top was rebuilt on them from synthesis to its ECO
+on the global route (link_cluster_grt_16 and link_cluster_eco_8, with
+timing as route_7's flow had it there). Its detailed route, routed ECO,
+slew stage, final stage and sign-off have not run, so `make signoff`
+starts the top at its detailed route.
+
 ## Targets and results
 
 The following table gives the specification's targets against the measured
@@ -85,9 +94,11 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
   buffers in the 2.2 um columns beside the core's west and east edges drop
   4.05% VDD and 4.35% VSS. Pins cut into pieces that overlap by 1.2 um
   leave the top's grid exactly as it is and read 1.29% and 1.28% outside
-  those columns (trial on route_8). Both mends need a full rebuild of the
-  top (link_cluster_route_8, section 5). `make check-top-drop` (1.34% VDD)
-  solves only M7 to M9 and does not see the edge columns;
+  those columns (trial on route_8). Both mends are in the flow
+  (532863e) and the top is rebuilt to its ECO on them, but not routed or
+  checked (link_cluster_route_8, section 5; link_cluster_grt_16).
+  `make check-top-drop` (1.34% VDD) solves only M7 to M9 and does not see
+  the edge columns;
 - the reserved M6 tracks over a partition: the top's global router counts
   a gcell row closed under any obstruction, so the top does not route on
   them (link_cluster_route_7, section 2);
@@ -111,10 +122,10 @@ partition's flow through global placement with `signoff run --early`, the
 floorplan and scan check, the partition's views and `make check-abstract`
 on them, the top's synthesis with `signoff run --early` and the
 register-stage count. The two lanes hold 4 and 11 threads, against an aim
-of 20 minutes. From a clean clone of 298aafc it passed 10 of 10 in 946 s,
-with the top's final stage and the partition's sign-off running beside it,
-and from one of 6b06b6a in 826 s, with a sign-off slack check beside it.
-Later commits change run records, the README and `signoff/pending`.
+of 20 minutes. From a clean clone of 532863e it passed 10 of 10 in 779 s,
+with the top's rebuild running beside it, and from one of 2b22c93 in
+840 s, with the top's DRC beside it. Later commits change run records and
+the README only.
 
 | Target | Does |
 |---|---|
