@@ -23,9 +23,7 @@ the open IR row (link_cluster_route_8, section 5):
 The pieces change the partition's LEF, which every top stage reads, so
 ``make rebuild-link_port`` (port-views only) and
 ``make rebuild-link_cluster-eco`` ran the top from synthesis to its ECO
-on the global route, on 8 threads. The route stage of b23010a has not run
-yet. The run stopped there by plan, so that the detailed route, the
-routed ECO, the slew stage and the sign-off follow in one later run.
+on the global route, on 8 threads, and the top-route stage followed (section 4).
 
 2 Grid
 ======
@@ -77,9 +75,30 @@ Cells / cell area (um2)                            57,700 / 8,264.5
 The mended grid thus leaves timing where route_7's flow had it at the
 same stage.
 
-4 Next
+4 Detailed route
+================
+
+The top-route stage then ran with the signal layers set to M2 to M7 ahead
+of the detailed route (b23010a). It ended clean after eight iterations,
+in 1 h 12 min at a peak of 37.2 GB:
+
+=========  ======  =====  =====  ===  ===  ===  ===  ===
+Iteration  0       1      2      3    4    5    6    7
+=========  ======  =====  =====  ===  ===  ===  ===  ===
+route_9    19,793  3,439  2,461  343  147  99   12   0
+route_7    19,659  3,290  2,435  253  153  59   0
+=========  ======  =====  =====  ===  ===  ===  ===  ===
+
+Wire length 1,662,024 um (M3 661,821, M5 506,814, M4 177,679, M7
+159,669, M2 111,821, M6 44,217, M8 0), and the antenna check found no
+violation. The route stage's own log of route_7 gives 117 um on M8, where
+that run's record gave 177 um. The routed ECO started after it and was
+stopped by hand in its first sessions, so that the session could end
+between runs; it left no stamp.
+
+5 Next
 ======
 
-The top's detailed route, routed ECO, slew stage and final stage follow
-from this database with ``make rebuild-link_cluster``, and then a full
-sign-off. Its IR check is the test of both grid changes.
+The routed ECO, slew stage and final stage follow from this routed
+database with ``make rebuild-link_cluster``, and then a full sign-off. Its
+IR check is the test of both grid changes.

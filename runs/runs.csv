@@ -90,3 +90,4 @@ link_cluster_route_8,link_cluster,slew repair on route_7's final wires by thresh
 link_cluster_signoff_8,link_cluster,sign-off of route_8 in one run (slew 1 pin and ir open; DRC clean in 756 windows but failed on its stale pending row, then passed alone),10.4,,0.1,,0,,link_cluster_route_8.rst
 link_cluster_grt_16,link_cluster,global route on the mended grid (partition supply pins in overlapping pieces; M6 pieces kept in the line strips),-42.9,-66.2,-15.4,0,,,link_cluster_grt_16.rst
 link_cluster_eco_8,link_cluster,ECO on grt_16 (shift and functional sessions; own timing on estimates),-2.3,,11.4,0,,8264.5,link_cluster_grt_16.rst
+link_cluster_route_9,link_cluster,detailed route of eco_8 with the signal layers held to M2 to M7 (not final; routed ECO not run),,,,0,0,,link_cluster_grt_16.rst

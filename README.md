@@ -32,9 +32,10 @@ pins as overlapping pieces and keeps the M6 pieces that feed the line
 strips' rails, both for the IR row, and b23010a holds the top's detailed
 route to M2 to M7. The top was rebuilt on them from synthesis to its ECO
 on the global route (link_cluster_grt_16 and link_cluster_eco_8, with
-timing as route_7's flow had it there). Its detailed route, routed ECO,
-slew stage, final stage and sign-off have not run, so `make signoff`
-starts the top at its detailed route.
+timing as route_7's flow had it there), and its detailed route ended clean
+with no wire on M8 (link_cluster_route_9). Its routed ECO, slew stage,
+final stage and sign-off have not run, so `make signoff` starts the top
+at its routed ECO.
 
 ## Targets and results
 
@@ -108,11 +109,10 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - flat setup at SS, -7.5 ps on the line inputs (`make flat-timing`,
   link_cluster_flat_3), where the top leaves -26 to -28 ps of the
   partition's budget;
-- the top-route stage now sets the signal layers to M2 to M7 ahead of the
-  detailed route (b23010a), so that it no longer takes M8 from the global
-  route; it has not run yet, and the next rebuild of the top starts at
-  the detailed route. route_8's final layout holds no signal on M8, since
-  the routed ECO routes every net again on M2 to M7.
+- the top's layout on the mended grid is routed (link_cluster_route_9,
+  clean, no signal on M8 now that the route stage holds the signal layers
+  to M2 to M7), but its routed ECO, slew and final stages and its sign-off
+  are still to run.
 
 ## Building and testing
 
